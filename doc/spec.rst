@@ -426,10 +426,16 @@ shift     1            1              25 MHz, 25 MHz       Scan load and unload
 Scan is full, and every flip-flop is on a chain. Every clock gate is a
 ``vsa_clock_gate`` around sg13g2_slgcp_1 with its test enable on
 ``scan_en``, so every gated register shifts. Chains keep to one clock
-domain. Chains 0 to 6 hold the ``clk`` flip-flops and run east through the
-tiles and back west. Chain 7 holds the ``reg_clk`` flip-flops. ``scan_out``
-is tied to 0 in the RTL, and the flow stitches the chains. The chain lengths
-are (from the flow).
+domain. Chains 0 to 6 hold the ``clk`` flip-flops: chain k enters
+``u_tile_0`` straight from ``scan_in[k]``, as the RTL joins them, runs east
+through the six tiles' eastbound segments, turns in the east margin, comes
+back west through their westbound segments and then through a band of the
+top's ``clk`` flip-flops to ``scan_out[k]``. Chain 7 holds the ``reg_clk``
+flip-flops. ``scan_out`` is tied to 0 in the RTL, and the flow stitches the
+chains (flow/tile/place.tcl, flow/top/place.tcl). In the flow's stitching of
+run top-r8 a tile segment holds 165 or 166 flip-flops, each top band 457,
+so chain k holds 12 tile segments and one band, about 2,450 flip-flops;
+chain 7 holds 125. No chain ends on a synchronizer's first stage.
 
 8. Clocks and constraints
 =========================

@@ -5,14 +5,17 @@ include = "signoff/vsa_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Each may be set on the command line (-D top_results=...) to sign off a
+# trial run from another build folder.
 [vars]
+top_results  = "build/top/results/ihp-sg13g2/vsa_top/base"
 tile_results = "build/tile/results/ihp-sg13g2/vsa_tile/base"
 tile_views   = "build/tile/views"
 
 [files]
-synth = "build/top/results/ihp-sg13g2/vsa_top/base/1_2_yosys.v"
-odb   = "build/top/results/ihp-sg13g2/vsa_top/base/6_final.odb"
-gds   = "build/top/results/ihp-sg13g2/vsa_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -344,6 +344,20 @@ proc add_pad {} {
     incr pads
 }
 
+# The extracted layout, timed one corner a session, shows the top's
+# registers later against the tiles' than this placement estimate does.
+# Two causes are known: the trunk's nets, twice the width and spacing of a
+# Metal4 wire and routed on Metal4 and Metal5, have about half the
+# estimate's resistance, and far more trunk lies ahead of the tile taps
+# than ahead of the top root; and with both corners loaded in one session,
+# as here, the taps read up to 0.24 ns later at slow than in a session of
+# that corner alone. Measured on the routed run top-r7 (runs, top route
+# records): top minus tiles went from -0.013 to +0.329 ns at slow and from
+# -0.023 to +0.107 ns at fast between this step and the extracted layout.
+# The balance aims that far early; run top-r8 then landed at +0.019 and
+# -0.030 ns.
+set route_shift [dict create slow 0.342e-9 fast 0.130e-9]
+
 set before [latency_offsets]
 add_pad
 estimate_parasitics -placement
@@ -360,7 +374,7 @@ set best_error 1e9
 for {set count 1} {$count <= 80} {incr count} {
     set worst 0.0
     dict for {corner offset} $before {
-        set error [expr {abs($offset + $count * [dict get $stage $corner])}]
+        set error [expr {abs($offset + $count * [dict get $stage $corner] + [dict get $route_shift $corner])}]
         set worst [expr {max($worst, $error)}]
     }
     if {$worst < $best_error} {
@@ -389,7 +403,8 @@ dict for {corner taps} [tap_arrivals] {
     set insertion [expr {[tcl::mathfunc::max {*}$taps] + [tile_insertion $corner]}]
     utl::info FLW 922 "clock $corner: tile taps [ns [tcl::mathfunc::min {*}$taps]] to [ns [tcl::mathfunc::max {*}$taps]] ns (spread [ns $spread]),\
         tile insertion [ns [tile_insertion $corner]] ns, top mean [ns [dict get $means $corner]] ns,\
-        top spread [ns $top_skew] ns, top minus tiles [ns [dict get $offsets $corner]] ns, latest tile register about [ns $insertion] ns"
+        top spread [ns $top_skew] ns, top minus tiles [ns [dict get $offsets $corner]] ns\
+        (expected after routing [ns [expr {[dict get $offsets $corner] + [dict get $route_shift $corner]}]] ns), latest tile register about [ns $insertion] ns"
 }
 utl::info FLW 923 "clock: $pads pad buffers ahead of the top root"
 
@@ -399,6 +414,17 @@ utl::info FLW 923 "clock: $pads pad buffers ahead of the top root"
 
 # Port delays count from the registers' mean clock arrival, known only now
 read_sdc $::env(TOP_SDC_FILE)
+
+# Each SRAM's clock pins hang on a buffer of their own (above), whose routed
+# wire came out later than this estimate: on the extracted layout of run
+# top-r8 an SRAM data input missed hold by 0.034 ns at fast and 0.038 ns at
+# slow, though repair had left every endpoint 0.10 ns. Repair here and after
+# global routing counts 0.10 ns more hold uncertainty at those pins. The
+# sign-off modes' SDCs are not touched.
+foreach pin $::clock_sram_pins {
+    set_clock_uncertainty -hold 0.15 [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -105,9 +105,38 @@ proc top_scan_keep_off_end {chain no_end} {
     return $chain
 }
 
-# Chains 0 to 6 run from scan_in[k] through a band of the top's clk flops
-# into u_tile_0/scan_e_in[k], and from u_tile_0/scan_w_out[k] through a
-# second band back to scan_out[k]. Chain 7 holds the reg_clk flops.
+# True if the input port reaches the pin, on its own net or through the
+# port buffers that placement's timing pass inserts.
+proc top_scan_port_reaches {port_name iterm} {
+    set port [[ord::get_db_block] findBTerm $port_name]
+    if {$port eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq [$iterm getNet]} {
+                return 1
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                set output [$inst findITerm X]
+                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A" || $output eq "NULL"} continue
+                if {[llength [$inst getITerms]] > 4 || [$output getNet] eq "NULL"} continue
+                lappend next [$output getNet]
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# Chains 0 to 6 enter the tile row directly: scan_in[k] drives
+# u_tile_0/scan_e_in[k] as in the RTL, so every tile input keeps its RTL
+# driver. The top's clk flip-flops form one band per chain, south to north
+# in the order of the tile's return pins, chained west from
+# u_tile_0/scan_w_out[k] to scan_out[k]. Chain 7 holds the reg_clk flops.
 proc top_scan_stitch {tile no_end {column_width_um 24}} {
     set block [ord::get_db_block]
     set column_width [ord::microns_to_dbu $column_width_um]
@@ -130,17 +159,19 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
         dict lappend by_clock $clock $inst
     }
 
-    # One band per tile scan pin, south to north in the order of the pins
+    # The RTL joins scan_in[k] to the tile's chain input; check that it does
     set lanes {}
     for {set chain 0} {$chain < 7} {incr chain} {
-        foreach pin [list "scan_e_in\[$chain\]" "scan_w_out\[$chain\]"] {
-            set iterm [$tile_inst findITerm $pin]
-            if {$iterm eq "NULL"} {
-                error "scan: $tile has no pin $pin"
-            }
-            set box [$iterm getBBox]
-            lappend lanes [list [expr {([$box yMin] + [$box yMax]) / 2}] $chain $pin $iterm]
+        set input [$tile_inst findITerm "scan_e_in\[$chain\]"]
+        set output [$tile_inst findITerm "scan_w_out\[$chain\]"]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            error "scan: $tile lacks scan_e_in\[$chain\] or scan_w_out\[$chain\]"
         }
+        if {![top_scan_port_reaches "scan_in\[$chain\]" $input]} {
+            error "scan: $tile/scan_e_in\[$chain\] is not driven from scan_in\[$chain\]"
+        }
+        set box [$output getBBox]
+        lappend lanes [list [expr {([$box yMin] + [$box yMax]) / 2}] $chain $output]
     }
     set lanes [lsort -integer -index 0 $lanes]
 
@@ -156,7 +187,7 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
     set index 0
     set lengths {}
     foreach lane $lanes {
-        lassign $lane height chain pin iterm
+        lassign $lane height chain iterm
         incr index
         set last [expr {($count * $index) / $groups - 1}]
         set group {}
@@ -165,26 +196,16 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
         }
         set first [expr {$last + 1}]
 
-        if {[string match scan_e_in* $pin]} {
-            # Scan input port, east to the tile. The RTL ties the port to the
-            # tile pin, so the tile pin leaves that net for the band's end.
-            set chain_order [scan_order $group east $column_width]
-            set source [scan_input_net $block "scan_in\[$chain\]"]
-            $iterm disconnect
-            set tail [top_scan_link $block $source $chain_order]
-            $iterm connect $tail
-        } else {
-            # Tile output, west to the scan output port
-            set chain_order [top_scan_keep_off_end [scan_order $group west $column_width] $no_end]
-            set source [$iterm getNet]
-            if {$source eq "NULL"} {
-                set source [odb::dbNet_create $block "${tile}_scan_w_out_$chain"]
-                $iterm connect $source
-            }
-            set tail [top_scan_link $block $source $chain_order]
-            scan_drive_output $block "scan_out\[$chain\]" $tail
+        # Tile output, west to the scan output port
+        set chain_order [top_scan_keep_off_end [scan_order $group west $column_width] $no_end]
+        set source [$iterm getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "${tile}_scan_w_out_$chain"]
+            $iterm connect $source
         }
-        lappend lengths "$pin:[llength $chain_order]"
+        set tail [top_scan_link $block $source $chain_order]
+        scan_drive_output $block "scan_out\[$chain\]" $tail
+        lappend lengths "$chain:[llength $chain_order]"
     }
     if {$first != $count} {
         error "scan: stitched $first of $count clk flip-flops"
@@ -211,5 +232,5 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
     scan_drive_output $block "scan_out\[7\]" $tail
     lappend lengths "reg_clk:[llength $chain_order]"
 
-    utl::info FLW 912 "scan: $count clk flip-flops on [llength $lanes] bands, [llength $chain_order] reg_clk flip-flops on chain 7 ([join $lengths {, }])"
+    utl::info FLW 912 "scan: $count clk flip-flops on [llength $lanes] bands after the tile row, [llength $chain_order] reg_clk flip-flops on chain 7 ([join $lengths {, }])"
 }
