@@ -129,6 +129,11 @@ export CTS_BUF_LIST         = sg13g2_buf_8 sg13g2_buf_16
 # Port budgets count from the built tree, so repair follows in post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+# Routed nets carry more load than the placement estimate: run top-r8 left
+# a register's output at 326 fF against Liberty's 300 fF. Repair aims 20%
+# under the limits.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 # Run top-r7 repaired hold with 0.05 ns of margin and still missed by
 # 0.031 ns at three SRAM data inputs on the extracted layout
 export HOLD_SLACK_MARGIN      = 0.10

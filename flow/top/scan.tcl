@@ -93,16 +93,24 @@ proc top_scan_link {block source chain} {
 }
 
 # A synchronizer's first stage must not end a chain, since its Q would then
-# leave the block unsynchronized. Patterns match the name without escapes.
+# leave the block unsynchronized. The last flip-flop that matches none of
+# the patterns moves to the end. Patterns match the name without escapes.
 proc top_scan_keep_off_end {chain no_end} {
-    set tail [lindex $chain end]
-    set name [string map {\\ {}} [$tail getName]]
-    foreach pattern $no_end {
-        if {[string match $pattern $name]} {
-            return [linsert [lrange $chain 0 end-1] end-1 $tail]
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set name [string map {\\ {}} [[lindex $chain $index] getName]]
+        set matched 0
+        foreach pattern $no_end {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} {
+            set tail [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $tail]]
         }
     }
-    return $chain
+    error "scan: every flip-flop of a chain is a synchronizer's first stage"
 }
 
 # True if the input port reaches the pin, on its own net or through the
