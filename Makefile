@@ -13,6 +13,7 @@ TILE_MAKE  = $(MAKE) --no-print-directory -f flow/tile/Makefile.inc
 TOP_MAKE   = $(MAKE) --no-print-directory -f flow/top/Makefile.inc
 
 TILE_RESULTS = build/tile/results/ihp-sg13g2/vsa_tile/base
+TILE_SIGNED  = build/tile/results/ihp-sg13g2/vsa_tile/eco
 TOP_RESULTS  = build/top/results/ihp-sg13g2/vsa_top/base
 TILE_KEYS    = build/tile/keys
 TOP_KEYS     = build/top/keys
@@ -24,7 +25,7 @@ TOP_SOURCES  = rtl design.json flow/top/config.mk flow/top/canonicalize.tcl cons
 TOP_SCRIPTS  = flow/top flow/common constraints/vsa_top.sdc
 
 .PHONY: all test bench early-tile early-top check-floorplan model-test \
-        tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
+        tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views \
         top-synth top-floorplan top-place top-cts top-route top-final \
         views signoff signoff-tile signoff-top own-checks clean
 
@@ -57,9 +58,14 @@ tile-final: tile-route
 	$(STAGE) $(TILE_KEYS)/final --prev $(TILE_KEYS)/route \
 	  --out $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds -- $(TILE_MAKE) tile-run-final
 
-tile-views: tile-final
-	$(STAGE) $(TILE_KEYS)/views --prev $(TILE_KEYS)/final \
-	  --out $(TILE_RESULTS)/vsa_tile.lef build/tile/views/vsa_tile_slow.lib -- $(TILE_MAKE) tile-views
+# Delay cells at the fold-return inputs and a diode on the routed tile
+tile-eco: tile-final
+	$(STAGE) $(TILE_KEYS)/eco --prev $(TILE_KEYS)/final \
+	  --out $(TILE_SIGNED)/6_final.odb $(TILE_SIGNED)/6_final.gds -- $(TILE_MAKE) tile-eco
+
+tile-views: tile-eco
+	$(STAGE) $(TILE_KEYS)/views --prev $(TILE_KEYS)/eco \
+	  --out $(TILE_SIGNED)/vsa_tile.lef build/tile/views/vsa_tile_slow.lib -- $(TILE_MAKE) tile-views
 
 # ------------------------------------------------------------------------------
 # Top stages
@@ -97,10 +103,10 @@ HANDOFF = build/handoff
 
 views: tile-views top-final
 	mkdir -p $(HANDOFF)
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/vsa_tile.gds
-	cp $(TILE_RESULTS)/vsa_tile.lef $(HANDOFF)/vsa_tile.lef
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/vsa_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/vsa_tile.spef
+	cp $(TILE_SIGNED)/6_final.gds $(HANDOFF)/vsa_tile.gds
+	cp $(TILE_SIGNED)/vsa_tile.lef $(HANDOFF)/vsa_tile.lef
+	cp $(TILE_SIGNED)/6_final.v $(HANDOFF)/vsa_tile.v
+	cp $(TILE_SIGNED)/6_final.spef $(HANDOFF)/vsa_tile.spef
 	cp build/tile/views/vsa_tile_*.lib $(HANDOFF)/
 	cp constraints/vsa_tile.sdc constraints/vsa_tile_func.sdc constraints/vsa_tile_shift.sdc $(HANDOFF)/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vsa_top.gds

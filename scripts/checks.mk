@@ -8,7 +8,7 @@ OPENROAD_CHECK ?= openroad -no_splash -threads 1
 STA_CHECK      ?= sta -no_splash -threads 1
 
 CHECK_WORK     ?= build/scripts
-TILE_RESULTS   ?= build/tile/results/ihp-sg13g2/vsa_tile/base
+TILE_RESULTS   ?= build/tile/results/ihp-sg13g2/vsa_tile/eco
 TOP_RESULTS    ?= build/top/results/ihp-sg13g2/vsa_top/base
 
 # ------------------------------------------------------------------------------

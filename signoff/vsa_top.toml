@@ -9,7 +9,7 @@ patience = 4
 # trial run from another build folder.
 [vars]
 top_results  = "build/top/results/ihp-sg13g2/vsa_top/base"
-tile_results = "build/tile/results/ihp-sg13g2/vsa_tile/base"
+tile_results = "build/tile/results/ihp-sg13g2/vsa_tile/eco"
 tile_views   = "build/tile/views"
 
 [files]

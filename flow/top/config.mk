@@ -7,7 +7,7 @@ export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export REPO_ROOT    := $(abspath $(TOP_FLOW_DIR)/../..)
 
 export WORK_HOME      ?= $(REPO_ROOT)/build/top
-export NUM_CORES      ?= 4
+export NUM_CORES      ?= 8
 
 export DESIGN_NAME     = vsa_top
 export DESIGN_NICKNAME = vsa_top
@@ -23,12 +23,13 @@ SRAM_NAMES = RM_IHPSG13_1P_512x16_c2_bm_bist \
              RM_IHPSG13_1P_512x64_c2_bm_bist \
              RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Hardened tile, from the tile flow's abstract and timing views
-export TILE_LEF     ?= $(REPO_ROOT)/build/tile/results/ihp-sg13g2/vsa_tile/base/vsa_tile.lef
+# Hardened tile, from the tile flow's abstract and timing views of its ECO
+# variant, the tile that is signed off
+export TILE_LEF     ?= $(REPO_ROOT)/build/tile/results/ihp-sg13g2/vsa_tile/eco/vsa_tile.lef
 export TILE_LIB_DIR ?= $(REPO_ROOT)/build/tile/views
 
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF)
-export TILE_GDS     ?= $(REPO_ROOT)/build/tile/results/ihp-sg13g2/vsa_tile/base/6_final.gds
+export TILE_GDS     ?= $(REPO_ROOT)/build/tile/results/ihp-sg13g2/vsa_tile/eco/6_final.gds
 export ADDITIONAL_GDS  = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(m).gds) $(TILE_GDS)
 
 SRAM_SLOW_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
