@@ -425,6 +425,45 @@ foreach pin $::clock_sram_pins {
     set_clock_uncertainty -hold 0.15 [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
 }
 
+# An SRAM output that drives a register far away breaks the macro's 64 fF
+# load limit on the extracted layout (70.4 fF at u_loader.g_bank[1]
+# A_DOUT[45], 230 um from its register, in the sign-off of run top-r9),
+# which repair does not catch on the estimate. Each SRAM output whose
+# farthest load lies more than 120 um away gets a buffer at its pin.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "vsa_tile"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set far 0
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            set box [$load getBBox]
+            set far [expr {max($far, abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]))}]
+            lappend loads [sta_pin $load]
+        }
+        if {$far <= [ord::microns_to_dbu 120.0] || ![llength $loads]} continue
+        set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list $x $y] \
+            -buffer_name sram_out_buf_$sram_buffers -net_name sram_out_net_$sram_buffers
+        incr sram_buffers
+    }
+}
+utl::info FLW 926 "clock: $sram_buffers SRAM outputs with a load beyond 120 um buffered at the pin"
+
+# A clock gate that the balance moved away from its enable's driver leaves
+# that net long and slow (a nor4_1 over 400 um, 2.99 ns of slew against
+# 2.51 in the sign-off of run top-r9): the load and slew repair runs again
+# on the built tree before timing repair.
+estimate_parasitics -placement
+repair_design_helper
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
