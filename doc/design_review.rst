@@ -106,7 +106,7 @@ run that covers it. Test names are runs of the top-level testbench
      - Medium
      - 0.1 ns over the taps, 0.3 ns in a tile, 0.2 ns in the top, top mean
        within 0.2 ns of the tiles'. Padding with buffers, not delay cells.
-     - ``scripts/clock_skew`` on the flat routed design at every corner
+     - ``scripts/clock_tree`` on the flat routed design at every corner
    * - R10 Top-level routes into ``u_tile_0`` break the tile's input budget
      - Fold data from a capture flip-flop 3.2 mm west of ``u_tile_0``
        arrives about 2.4 ns after the tile's mean clock, against its 2.0 ns

@@ -702,7 +702,11 @@ Top         TopMetal2 4.0 um every 60 um over the die       block supply pins, j
 
 The sign-off run of the tile on its fixed outline (run tile-r9) read a
 static drop of 1.0 mV (0.08%) at the workload's 8.2 mW, fed over the tile's
-supply pins.
+supply pins. The top's sign-off run (run top-r10) read 1.1 mV (0.09%) on
+VDD and 1.0 mV on VSS at 77.9 mW, fed over the top's TopMetal2 pins. The
+clock lane under the tiles keeps three rows: a fourth would put its VSS
+rail half inside the tiles' abstracts, where the lane's TopMetal1 cannot
+reach it (run top-r8 read six shorts there and a 1.74% drop on that rail).
 
 11. Tile size
 =============

@@ -21,9 +21,18 @@ tile-r8   tile   955399a   sign-off         +0.016 s  0.000     +0.028 s  0     
 top-r7    top    4c0985e   detailed route   +0.590    0.000     -0.031    0         0      365,340 (53.0%)  top_route_1.rst
 tile-r9   tile   519a1b8   sign-off         -0.211 s  -1.4 s    +0.036 s  0         0      347,540 (58.0%)  tile_route_2.rst
 tile-r10  tile   2ccbd57   sign-off         +0.019 s  0.000     -0.063 s  0         0      (58.0%)          tile_route_2.rst
+tile-r11  tile   a5bf5fc   sign-off, PASS   +0.015 s  0.000     +0.075 s  0         0      350,847 (58.0%)  tile_eco_1.rst
+top-r8    top    04f8ba8   sign-off         +0.739 s  0.000     -0.057 s  0         0      367,980 (53%)    top_route_2.rst
+top-r8b   top    04f8ba8   final report     +0.808    0.000     +0.078 f  0         -      -                top_route_2.rst
+top-r8d   top    4a62315   final report     +0.723    0.000     +0.067 f  0         -      -                top_route_2.rst
+top-r9    top    a5bf5fc   sign-off, part   +0.726    0.000     +0.089 f  0         -      (52.9%)          top_route_2.rst
+TOP_R10_ROW
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
 trial global route without a clock tree; ``s`` read by the sign-off
-command on the extracted layout. The top rows use an early abstract
-of the tile, so figures that cross into a tile are estimates.
+command on the extracted layout; ``f`` the flow's extraction, one corner a
+session, at the worst SRAM input (the flow adds 0.10 ns of hold uncertainty
+there, which this figure leaves out). Rows top-p1 to top-r7 use an early
+abstract or an earlier view of the tile, so figures that cross into a tile
+are estimates.
