@@ -26,7 +26,7 @@ top-r8    top    04f8ba8   sign-off         +0.739 s  0.000     -0.057 s  0     
 top-r8b   top    04f8ba8   final report     +0.808    0.000     +0.078 f  0         -      -                top_route_2.rst
 top-r8d   top    4a62315   final report     +0.723    0.000     +0.067 f  0         -      -                top_route_2.rst
 top-r9    top    a5bf5fc   sign-off, part   +0.726    0.000     +0.089 f  0         -      (52.9%)          top_route_2.rst
-TOP_R10_ROW
+top-r10   top    fd59dbb   sign-off, OPEN   +0.688 s  0.000     +0.038 s  0         0      371,126 (52.9%)  top_route_2.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a

@@ -115,3 +115,15 @@ Top mean minus tiles' mean        -0.045 ns        -0.059 ns        0.2
 Worst setup                       +0.711 ns        +3.254 ns        0
 Worst hold at an SRAM input       -                +0.082 ns        0
 ================================  ===============  ===============  ======
+
+Sign-off of top-r10. The whole run of ``signoff run signoff/vsa_top.toml
+--record`` on top-r10 with the tile of tile-r11 ended in SIGNOFF OPEN, 29
+checks passed (excerpt in ``top_signoff_r10.txt``): setup +0.688 ns at the
+slow corner (an SRAM read into ``u_loader.capture``), hold +0.038 ns at the
+fast corner (``hit_ready`` into ``u_score.transfer``), electrical, clocks,
+crossings, equivalence, structure, routing, antenna, DRC (58 minutes of the
+run), LVS, IR 0.09% on either supply, gate simulation and the tile's level
+check. Open is the mutant draw over the whole design: 24 of 30 caught (80%,
+bar 85%), the same six survivors as before, listed with their reasons in
+``signoff/pending``. The flow of top-r10 ran in ``build/top_r10`` and its
+sign-off took that folder with ``-D top_results=...``.
