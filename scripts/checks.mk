@@ -17,6 +17,7 @@ TOP_RESULTS    ?= build/top/results/ihp-sg13g2/vsa_top/base
 
 TILE_ODB          ?= $(TILE_RESULTS)/6_final.odb
 TOP_ODB           ?= $(TOP_RESULTS)/6_final.odb
+TOP_PLACED_ODB    ?= $(TOP_RESULTS)/3_place.odb
 TILE_SCAN_NETLIST ?= $(TILE_RESULTS)/6_final.v
 TOP_SCAN_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
@@ -42,9 +43,10 @@ flat_env = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(TOP_SDC_$(1)) \
            FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(2))
 
 .PHONY: checks check-four-state check-scan check-flat-timing check-clock-tree \
-        check-hold-area check-channels
+        check-hold-area check-channels check-top-floorplan check-cells
 
-checks: check-four-state check-scan check-flat-timing check-clock-tree check-hold-area check-channels
+checks: check-four-state check-scan check-flat-timing check-clock-tree check-hold-area check-channels \
+        check-top-floorplan check-cells
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -99,4 +101,22 @@ check-channels:
 	$(OPENROAD_CHECK) -python -exit scripts/channel_crossing.py $(TOP_ODB) >$(CHECK_WORK)/channels/top.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL| )' $(CHECK_WORK)/channels/top.log || \
 	  { echo "FAIL channel_crossing: no verdict, see $(CHECK_WORK)/channels/top.log"; status=1; }; \
+	exit $$status
+
+# Top region utilization, ports, keep-outs and chains on the placed top
+check-top-floorplan:
+	@mkdir -p $(CHECK_WORK)/floorplan; status=0; \
+	$(OPENROAD_CHECK) -python -exit scripts/check_floorplan.py top $(TOP_PLACED_ODB) flow/top/config.mk \
+	  >$(CHECK_WORK)/floorplan/top.log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|top:)' $(CHECK_WORK)/floorplan/top.log || \
+	  { echo "FAIL check_floorplan top: no verdict, see $(CHECK_WORK)/floorplan/top.log"; status=1; }; \
+	exit $$status
+
+# Placed cells of each level, reported beside the estimate
+check-cells:
+	@mkdir -p $(CHECK_WORK)/cells; status=0; \
+	$(OPENROAD_CHECK) -python -exit scripts/cell_count.py $(TILE_ODB) $(TOP_ODB) \
+	  >$(CHECK_WORK)/cells/cells.log 2>&1 || status=1; \
+	grep -E '^(cells|FAIL)' $(CHECK_WORK)/cells/cells.log || \
+	  { echo "FAIL cell_count: no figures, see $(CHECK_WORK)/cells/cells.log"; status=1; }; \
 	exit $$status

@@ -22,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 616.80 x 880.74 um, from 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 543250.0

@@ -75,3 +75,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 85.0
+
+# Outline fixed at RTL freeze: 7,149.72 x 895.86 um, from 58% in the tiles
+# and 53% in the top region at an aspect ratio of 8:1
+[[goal]]
+figure = "die_area_um2"
+max = 6405200.0
