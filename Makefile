@@ -21,7 +21,7 @@ TOP_KEYS     = build/top/keys
 # Inputs of each level's synthesis, and of its later stages
 TILE_SOURCES = rtl flow/tile/config.mk constraints/vsa_tile.sdc
 TILE_SCRIPTS = flow/tile flow/common constraints/vsa_tile.sdc
-TOP_SOURCES  = rtl design.json flow/top/config.mk flow/top/canonicalize.tcl constraints/vsa_top.sdc
+TOP_SOURCES  = rtl $(TOP_KEYS)/design_files.txt flow/top/config.mk flow/top/canonicalize.tcl constraints/vsa_top.sdc
 TOP_SCRIPTS  = flow/top flow/common constraints/vsa_top.sdc
 
 .PHONY: all test bench early-tile early-top check-floorplan model-test \
@@ -72,7 +72,12 @@ tile-views: tile-eco
 # ------------------------------------------------------------------------------
 # The top's synthesis reads the tile as a black box; its later stages read
 # the tile's abstract and timing views.
+# The top's synthesis reads only the top name and file list of design.json,
+# so its bench entries do not rerun the flow.
 top-synth:
+	@mkdir -p $(TOP_KEYS)
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join([d["top"]] + d["files"]))' \
+	  > $(TOP_KEYS)/design_files.txt
 	$(STAGE) $(TOP_KEYS)/synth --in $(TOP_SOURCES) --out $(TOP_RESULTS)/1_2_yosys.v -- \
 	  $(TOP_MAKE) top-run-synth
 

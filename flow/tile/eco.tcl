@@ -17,13 +17,24 @@ read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# The flow's own extraction at nominal RC, so that a clean build repeats
-# the ECO exactly. It reads hold about 15 ps better than sign-off's fast
-# corner (capacitance times 0.88) at the fold-return inputs, which the
-# margin covers.
-set spef $source_dir/6_final.spef
-utl::info FLW 952 "eco: parasitics from $spef"
-read_spef -corner fast $spef
+# Sign-off's fast corner is the flow's extraction with every capacitance
+# times 0.88 (*C_UNIT 0.88 PF). The ECO reads a copy so scaled, so that its
+# hold figures equal sign-off's; at nominal RC they read 15 to 23 ps better
+# at the fold-return inputs.
+proc read_fast_spef {spef scaled} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 0.88 PF} text]} {
+        error "eco: $spef has no line *C_UNIT 1 PF"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $text
+    close $file
+    utl::info FLW 952 "eco: parasitics from $spef, capacitance times 0.88"
+    read_spef -corner fast $scaled
+}
+read_fast_spef $source_dir/6_final.spef $::env(RESULTS_DIR)/6_0_eco_source_fast.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/vsa_tile_func.sdc
@@ -249,8 +260,11 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Figures from the flow's own extraction at nominal RC. The extraction drops
-# the router's minimum-area patches, so it runs after the database is written.
+# Figures from the new layout's extraction at the fast corner. The extraction
+# drops the router's minimum-area patches, so it runs after the database is
+# written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_result.spef
+read_fast_spef $::env(RESULTS_DIR)/6_0_eco_result.spef $::env(RESULTS_DIR)/6_0_eco_result_fast.spef
 hold_figures "after route, extracted"

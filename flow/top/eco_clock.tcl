@@ -3,9 +3,9 @@
 # Top and tile clock means at one corner
 # ==============================================================================
 
-# Run with one corner in CORNERS: with several corners in one session the
-# trunk's arrivals at the taps came out about 0.24 ns later at the slow
-# corner than in a session of that corner alone.
+# Run with one corner in CORNERS, as sign-off times one corner a session.
+# A SPEF read without -corner in a two-corner session leaves the fast taps
+# 20 ps early and the top mean 33 ps early.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source /opt/signoff/sdc.tcl

@@ -344,18 +344,16 @@ proc add_pad {} {
     incr pads
 }
 
-# The extracted layout, timed one corner a session, shows the top's
-# registers later against the tiles' than this placement estimate does.
-# Two causes are known: the trunk's nets, twice the width and spacing of a
-# Metal4 wire and routed on Metal4 and Metal5, have about half the
-# estimate's resistance, and far more trunk lies ahead of the tile taps
-# than ahead of the top root; and with both corners loaded in one session,
-# as here, the taps read up to 0.24 ns later at slow than in a session of
-# that corner alone. Measured on the routed run top-r7 (runs, top route
-# records): top minus tiles went from -0.013 to +0.329 ns at slow and from
-# -0.023 to +0.107 ns at fast between this step and the extracted layout.
-# The balance aims that far early; run top-r8 then landed at +0.019 and
-# -0.030 ns.
+# The extracted layout shows the top's registers later against the tiles'
+# than this placement estimate does. The trunk's nets are routed on Metal3 at
+# about 0.10 fF/um against the estimate's 0.17, so a 400 um trunk stage takes
+# about 150 ps routed against 173 ps estimated at slow, and far more trunk
+# lies ahead of the tile taps than ahead of the top root. On run top-r10 the
+# taps arrived 0.456 ns earlier and the top mean 0.134 ns earlier than here,
+# and the repair after the balance added 0.037 ns (slow) and 0.014 ns (fast):
+# top minus tiles moved +0.359 ns at slow and +0.133 ns at fast. Loading both
+# corners in one session changes none of these arrivals. The balance aims
+# that far early (runs, correlation record).
 set route_shift [dict create slow 0.342e-9 fast 0.130e-9]
 
 set before [latency_offsets]
