@@ -61,6 +61,7 @@
       "+test=resets",
       "+test=regs",
       "+test=scoring",
+      "+test=collisions",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

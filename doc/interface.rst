@@ -60,9 +60,9 @@ A word is accepted in a cycle in which ``res_valid`` and ``res_ready`` are
 both high. ``res_data`` and ``res_last`` are sampled in that cycle and
 ignored in every other. ``res_ready`` does not depend on ``res_valid`` in the
 same cycle, and it may fall in any cycle, for example when both batch
-buffers are full or while sequences wait for hit credits. It is low during
-the core reset, until the whole array has left reset, and while MODEL_LEN is
-0.
+buffers are full, while sequences wait for hit credits or while a register
+access is performed (section 5.2). It is low during the core reset, until
+the whole array has left reset, and while MODEL_LEN is 0.
 
 2.2 Residue slot
 ----------------
@@ -122,7 +122,7 @@ unchanged until the record is accepted or a core reset clears it. ``hit_data`` h
 ``hit_valid`` is low. ``hit_valid`` is low during the core reset and until
 the whole array has left reset. No hit is lost when ``hit_ready`` is held
 low. The block then stops taking residues, by bubbles and finally by
-``res_ready``.
+``res_ready``, as section 5.2 gives.
 
 A sequence is a hit when its score is at or above THRESHOLD, compared as
 16-bit signed values. Records leave in batch order and, within a batch, in
@@ -171,9 +171,11 @@ Phase  Host                                                    Block
 
 The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 The request crosses into the core domain and the acknowledge crosses back,
-each through a two-stage synchronizer. The number of ``reg_clk`` cycles from
-``reg_req`` rising to ``reg_ack`` rising is (from the RTL), and the host
-needs no fixed count because it waits for ``reg_ack``. ``reg_rdata`` is
+each through a two-stage synchronizer. With the core out of reset,
+``reg_ack`` rises at the sixth or seventh rising edge of ``reg_clk``,
+counted from the first edge that samples ``reg_req`` high (VSA
+Specification, section 4.4). The host needs no fixed count, because it waits
+for ``reg_ack``. ``reg_rdata`` is
 defined only while ``reg_ack`` is high in a read, and it is undefined before
 the first read completes and during writes. A write takes effect in the core
 before ``reg_ack`` rises, and a read samples the core in one core cycle
@@ -215,8 +217,8 @@ Bits    Field       Access  Meaning
 0       busy        RO      1 while any batch is in progress, from the cycle after its first
                             word is accepted until its last sequence is scored
 1       refused     W1C     Set when a write is refused. Cleared by writing 1.
-2       overflow    W1C     Set when a batch drops residues past the 1,024th. Cleared by
-                            writing 1.
+2       overflow    W1C     Set in the cycle in which a residue past the 1,024th of a batch
+                            is dropped, before the batch ends. Cleared by writing 1.
 8:4     occupancy   RO      Records in the hit FIFO, 0 to 16
 ======  ==========  ======  ====================================================================
 
@@ -255,9 +257,9 @@ never read, and their contents have no effect.
 4.4 Normal use
 --------------
 
-The host writes MODEL_LEN, THRESHOLD and the parameters while STATUS.busy is
-0 and then streams batches. Before it loads the next model it waits until
-STATUS.busy reads 0. It reads STATUS.refused to confirm that no write was
+The host writes THRESHOLD and the parameters, then MODEL_LEN, while
+STATUS.busy is 0, and then streams batches. Before it loads the next model it
+waits until STATUS.busy reads 0. It reads STATUS.refused to confirm that no write was
 refused, and clears it by writing 1.
 
 5. Conflicts and special cases
@@ -287,6 +289,12 @@ stays low. PARAM_ADDR stores word 7 as written and reads it back.
 5.2 Requests that meet
 ----------------------
 
+The core performs a register access in one ``clk`` cycle. Every access,
+read or write and at any index, holds ``res_ready`` low in that cycle and
+the next, so a word accepted at the residue port is either part of a batch
+in progress when the access is performed or accepted after it. STATUS.busy
+is already 1 in the cycle of the access for a word accepted before it.
+
 The following table gives the outcome wherever two requests meet on one
 register or resource. Where the table says the order is free, a test must
 accept both outcomes.
@@ -294,25 +302,45 @@ accept both outcomes.
 =================================================  ==============================================================
 Case                                               Outcome
 =================================================  ==============================================================
-A write is performed in the cycle in which a       The write takes effect and applies to that batch, because
-batch's first word is accepted                     STATUS.busy is still 0 in that cycle.
+A write of MODEL_LEN, THRESHOLD or PARAM_DATA      The order is free. A word accepted before the access makes the
+meets the first word of a batch                    write refused, as in section 5.1, and the batch uses the values
+                                                   from before. A word accepted after it gives a batch that uses
+                                                   the written value. STATUS.refused tells the two apart.
 A write is performed in any later cycle of a       Refused as in section 5.1.
 batch in progress
-A PARAM_DATA write of word 6 commits a position    The commit completes before the batch's first fold reads the
-while a batch's first word is accepted             parameters, so the batch uses the new position.
-STATUS.overflow is set by the stream in the cycle  The bit stays set.
-in which a write of 1 clears it
+A word waits at the port while MODEL_LEN is 0      ``res_ready`` stays low. A write of MODEL_LEN other than 0 lets
+                                                   the word in as the first of a batch, so THRESHOLD and
+                                                   parameter writes after it are refused until the batch ends.
+                                                   The host writes them before MODEL_LEN.
+A batch's words are all accepted while a           The batch starts after the commit, so its first fold uses the
+parameter commit is in progress                    committed position.
+A PARAM_DATA write follows the write of word 6     The commit ends before the next access is performed, because a
+                                                   transfer takes longer than a commit.
+STATUS.overflow is set by a dropped residue in     The bit stays set. A residue dropped after the clear sets it
+the cycle in which a write of 1 clears it          again.
 STATUS.refused is set by a write                   Cannot meet a clearing write, since one transfer runs at a
                                                    time.
 A read of BATCH_COUNT, HIT_COUNT or                The order is free. The read returns the value before or after.
 STATUS.occupancy in the cycle in which it changes
-A read of STATUS.busy in the cycle in which a      The order is free. The read returns 0 or 1.
-batch's first word is accepted or its last
-sequence is scored
+A read of STATUS.busy meets a batch's first word   The order is free. The read returns 0 or 1.
+or the scoring of its last sequence
+``hit_ready`` is low and the batch being scored    The batch stops before the residue that closes the sequence
+needs a hit credit that no waiting record frees    (VSA Specification, section 5.2). STATUS.busy stays 1 and
+                                                   STATUS.occupancy reads the records held, 16 when the FIFO is
+                                                   full. The other batch buffer takes the next batch, the word
+                                                   registers take two more words, and ``res_ready`` then stays
+                                                   low until a record is accepted.
+``hit_ready`` is low and the last sequence of the  STATUS.busy falls and BATCH_COUNT counts the batch while its
+last batch in progress is scored                   records wait in the hit FIFO. Writes are accepted again. They
+                                                   change no waiting record, and the records leave ahead of those
+                                                   of later batches.
 A hit accepted in the cycle in which the hit FIFO  The record enters the FIFO and the accepted one leaves it,
 takes a new record                                 with no loss.
-Residue words while both batch buffers are full    ``res_ready`` is low until a buffer frees.
 =================================================  ==============================================================
+
+The reference model gives the same outcomes for the register file
+(``Registers``) and for the number of words taken while ``hit_ready`` is
+low (``words_taken_with_hits_held``).
 
 5.3 Resets
 ----------
@@ -341,8 +369,12 @@ reaches the register domain                          data held by the host. A wr
                                                      performed is performed again.
 Core reset in a transfer, after the acknowledge      The transfer completes with the read data from before the
 has reached the register domain                      reset and is not repeated.
-Register reset in a transfer before ``reg_ack``      The access is performed whole or not at all. No acknowledge is
-rises                                                given, and the host repeats the transfer after the reset.
+Register reset in a transfer before ``reg_ack``      The access is performed whole or not at all, and no
+rises                                                acknowledge is given. The host repeats a read, or a write of
+                                                     any register but PARAM_DATA. For PARAM_DATA it reads
+                                                     PARAM_ADDR first, which holds the word's own address if the
+                                                     write was not performed and the next word's if it was, and
+                                                     repeats the write only in the first case.
 Register reset after ``reg_ack`` has risen           The transfer is complete. ``reg_ack`` falls at the reset.
 Both resets in a transfer                            No acknowledge is given, and the core returns to its reset
                                                      values. A parameter commit met by the reset leaves its
@@ -366,7 +398,8 @@ so a reset never presents mixed data from two transfers.
 STATUS.busy rises in the cycle after the first word of a batch is accepted,
 also for a batch that turns out to be empty, and falls when the last
 sequence of the last batch in progress has been scored. For an empty batch
-it falls within (from the RTL) cycles after its ``res_last`` word. While it
+it is 0 from the third ``clk`` cycle after the cycle in which its
+``res_last`` word is accepted, when no other batch is in progress. While it
 is 1, MODEL_LEN, THRESHOLD and the parameters cannot change, so every batch
 is scored with the model and threshold in force when its first word was
 accepted.

@@ -2,10 +2,14 @@
 # test_vsa_model.py   Hand-worked checks of the reference model
 # ==========================================================================
 
+import random
 import unittest
 
-from vsa_model import (NEG_INF, Hit, Model, Position, pack_residue_words, pack_slot,
-                       read_batch, sat_add, sequences_to_words)
+from vsa_model import (ID_VALUE, NEG_INF, REG_BATCH_COUNT, REG_HIT_COUNT, REG_ID, REG_MODEL_LEN,
+                       REG_PARAM_ADDR, REG_PARAM_DATA, REG_STATUS, REG_THRESHOLD, STATUS_BUSY,
+                       STATUS_OVERFLOW, STATUS_REFUSED, Hit, Model, Position, Registers,
+                       credit_stall, pack_residue_words, pack_slot, read_batch, sat_add,
+                       sequences_to_words, words_taken_with_hits_held)
 
 
 def flat(emission=0, **transitions):
@@ -40,6 +44,26 @@ class Arithmetic(unittest.TestCase):
         model = Model([flat(127, tmm=127, tbm=0)] * 300, 300)
         score, _ = model.score_sequence([0] * 300)
         assert score == 32767
+
+    def test_finite_scores_stay_far_from_the_negative_clamp(self):
+        # M is at least tBM + e, and I and D at least one transition below an M.
+        rng = random.Random(5)
+        for _ in range(40):
+            length = rng.randrange(1, 12)
+            positions = [Position(tuple(rng.choice((-128, 127, rng.randrange(-128, 128)))
+                                        for _ in range(20)),
+                                  *(rng.choice((-128, 127, rng.randrange(-128, 128)))
+                                    for _ in range(8)))
+                         for _ in range(length)]
+            model = Model(positions, length)
+            state = None
+            for _ in range(60):
+                state, _ = model.row(rng.randrange(32), state)
+                match, insert, delete = state
+                for k in range(1, length + 1):
+                    assert match[k] >= -256
+                    assert insert[k] == NEG_INF or insert[k] >= -384
+                    assert delete[k] == NEG_INF or delete[k] >= -384
 
 
 class Scoring(unittest.TestCase):
@@ -125,6 +149,123 @@ class Formats(unittest.TestCase):
         assert len(results) == 130
         assert [hit.batch for hit in results[129].hits] == [1]
         assert results[0].hits == [Hit(6, 0, 0, 2, 1, 0)]
+
+
+class RegisterPort(unittest.TestCase):
+
+    def test_reset_values(self):
+        registers = Registers()
+        assert registers.read(REG_ID) == ID_VALUE == 0x5653_0124
+        for index in (REG_STATUS, REG_MODEL_LEN, REG_THRESHOLD, REG_PARAM_ADDR, REG_PARAM_DATA,
+                      REG_BATCH_COUNT, REG_HIT_COUNT, 0x08, 0xFF):
+            assert registers.read(index) == 0
+        assert registers.model() is None
+
+    def test_refused_writes(self):
+        registers = Registers()
+        registers.write(REG_MODEL_LEN, 40)
+        registers.write(REG_THRESHOLD, 0xFFFF_FFC0)
+        registers.write(REG_PARAM_ADDR, 2 * 8)
+        assert not registers.write(REG_MODEL_LEN, 3, busy=True)
+        assert not registers.write(REG_THRESHOLD, 0, busy=True)
+        assert not registers.write(REG_PARAM_DATA, 0x7F7F_7F7F, busy=True)
+        assert registers.write(REG_PARAM_ADDR, 9 * 8 + 2, busy=True)
+        assert registers.read(REG_STATUS, busy=True) == STATUS_BUSY | STATUS_REFUSED
+        assert registers.read(REG_MODEL_LEN) == 40
+        assert registers.read(REG_THRESHOLD) == 0xFFC0
+        assert registers.read(REG_PARAM_ADDR) == 9 * 8 + 2
+        assert registers.write(REG_STATUS, STATUS_REFUSED, busy=True)
+        assert registers.read(REG_STATUS) == 0
+        for length in (513, 1023, 0x1005):
+            assert not registers.write(REG_MODEL_LEN, length)
+        assert registers.write(REG_MODEL_LEN, 0)
+        registers.write(REG_PARAM_ADDR, 3 * 8 + 7)
+        assert not registers.write(REG_PARAM_DATA, 0xDEAD_BEEF)
+        assert registers.read(REG_PARAM_ADDR) == 3 * 8 + 7
+        assert registers.write(0x2A, 0xFFFF_FFFF) and registers.write(REG_ID, 0)
+
+    def test_overflow_set_wins_over_a_clear(self):
+        registers = Registers()
+        registers.drop()
+        assert registers.write(REG_STATUS, STATUS_OVERFLOW, dropped=True)
+        assert registers.read(REG_STATUS) == STATUS_OVERFLOW
+        registers.write(REG_STATUS, STATUS_OVERFLOW)
+        assert registers.read(REG_STATUS) == 0
+        registers.drop()
+        assert registers.read(REG_STATUS) == STATUS_OVERFLOW
+
+    def test_parameter_load(self):
+        registers = Registers()
+        registers.write(REG_PARAM_ADDR, 0)
+        for position in (FIRST, SECOND):
+            for word in position.words():
+                assert registers.write(REG_PARAM_DATA, word)
+        assert registers.read(REG_PARAM_ADDR) == 2 * 8
+        registers.write(REG_PARAM_ADDR, 511 * 8)
+        for word in FIRST.words():
+            registers.write(REG_PARAM_DATA, word)
+        assert registers.read(REG_PARAM_ADDR) == 0
+        registers.write(REG_MODEL_LEN, 2)
+        registers.write(REG_THRESHOLD, 6)
+        model = registers.model()
+        assert model.positions == [FIRST, SECOND] and model.threshold == 6
+        assert registers.memory[511] == FIRST
+
+    def test_register_reset_in_a_write(self):
+        # The write is performed whole or not at all, and PARAM_ADDR shows which.
+        outcomes = set()
+        for performed in (False, True):
+            registers = Registers()
+            registers.write(REG_PARAM_ADDR, 7 * 8)
+            for word in SECOND.words()[:6]:
+                registers.write(REG_PARAM_DATA, word)
+            if performed:
+                registers.write(REG_PARAM_DATA, SECOND.words()[6])
+            outcomes.add(registers.read(REG_PARAM_ADDR))
+            assert (registers.memory[7] == SECOND) == performed
+        assert outcomes == {7 * 8 + 6, 8 * 8}
+
+    def test_core_reset(self):
+        registers = Registers()
+        registers.write(REG_PARAM_ADDR, 0)
+        for position in (FIRST, SECOND):
+            for word in position.words():
+                registers.write(REG_PARAM_DATA, word)
+        registers.write(REG_MODEL_LEN, 2)
+        registers.drop()
+        registers.core_reset(commit_met=1)
+        assert registers.read(REG_STATUS) == 0 and registers.read(REG_MODEL_LEN) == 0
+        assert registers.memory[0] == FIRST and registers.memory[1] is None
+        registers.write(REG_PARAM_ADDR, 1 * 8 + 6)
+        registers.write(REG_PARAM_DATA, SECOND.words()[6])
+        assert registers.memory[1] is None
+        registers.write(REG_MODEL_LEN, 2)
+        with self.assertRaises(ValueError):
+            registers.model()
+
+
+class HeldHits(unittest.TestCase):
+
+    def test_credit_stall(self):
+        model = Model([FIRST, SECOND], 2, threshold=NEG_INF)
+        singles = model.score_batch(sequences_to_words([[0]] * 40))
+        assert credit_stall(singles, model.threshold) == 16
+        assert credit_stall(singles, model.threshold, space=40) is None
+        assert credit_stall(singles, 32767) is None
+        pair = model.score_batch(sequences_to_words([[0, 1, 1], [0]]))
+        assert credit_stall(pair, model.threshold, space=1) == 0
+        assert credit_stall(pair, model.threshold, space=2) is None
+
+    def test_words_taken_with_hits_held(self):
+        model = Model([FIRST, SECOND], 2, threshold=NEG_INF)
+        batches = []
+        for sequences in ([[0]] * 40, [[0, 1, 2, 3]] * 25, [[1, 1]] * 32):
+            words = sequences_to_words(sequences)
+            batches.append((len(words), model.score_batch(words)))
+        assert [count for count, _ in batches] == [5, 13, 8]
+        assert words_taken_with_hits_held(batches, model.threshold) == 5 + 13 + 2
+        assert words_taken_with_hits_held(batches[1:], model.threshold) == 13 + 8
+        assert words_taken_with_hits_held(batches, 32767) == 5 + 13 + 8
 
 
 if __name__ == "__main__":

@@ -297,3 +297,167 @@ class Model:
 
 def hit_words(results: Iterable[BatchResult]):
     return [hit.pack() for result in results for hit in result.hits]
+
+
+# --------------------------------------------------------------------------
+# Register file
+# --------------------------------------------------------------------------
+
+REG_ID = 0x00
+REG_STATUS = 0x01
+REG_MODEL_LEN = 0x02
+REG_THRESHOLD = 0x03
+REG_PARAM_ADDR = 0x04
+REG_PARAM_DATA = 0x05
+REG_BATCH_COUNT = 0x06
+REG_HIT_COUNT = 0x07
+
+NUM_PES = 36
+ID_VALUE = 0x5653_0100 | NUM_PES
+STATUS_BUSY = 0x1
+STATUS_REFUSED = 0x2
+STATUS_OVERFLOW = 0x4
+
+
+class Registers:
+    """The register file as the host sees it, one access at a time.
+
+    `busy` is STATUS.busy in the cycle of the access. `dropped` marks a
+    residue dropped by the stream in the same cycle, which sets
+    STATUS.overflow whatever the access does.
+    """
+
+    def __init__(self):
+        self.memory = [None] * MAX_LENGTH
+        self.core_reset()
+
+    def core_reset(self, commit_met=None):
+        """Register values after a core reset. The parameter memory is kept,
+        except the position of a commit that the reset meets."""
+        self.model_len = 0
+        self.threshold = 0
+        self.param_addr = 0
+        self.refused = False
+        self.overflow = False
+        self.staging = [None] * PARAM_WORDS
+        if commit_met is not None:
+            self.memory[commit_met] = None
+
+    def write(self, index, data, busy=False, dropped=False):
+        """Performs a write and returns False where it is refused."""
+        data &= 0xFFFFFFFF
+        refuse = False
+        if index == REG_STATUS:
+            if data & STATUS_REFUSED:
+                self.refused = False
+            if data & STATUS_OVERFLOW:
+                self.overflow = False
+        elif index == REG_MODEL_LEN:
+            refuse = busy or data > MAX_LENGTH
+            if not refuse:
+                self.model_len = data
+        elif index == REG_THRESHOLD:
+            refuse = busy
+            if not refuse:
+                self.threshold = signed(data, 16)
+        elif index == REG_PARAM_ADDR:
+            self.param_addr = data & 0xFFF
+        elif index == REG_PARAM_DATA:
+            word = self.param_addr & 7
+            refuse = busy or word == 7
+            if not refuse:
+                self.stage(word, data)
+        if dropped:
+            self.overflow = True
+        if refuse:
+            self.refused = True
+        return not refuse
+
+    def stage(self, word, data):
+        position = self.param_addr >> 3
+        self.staging[word] = data
+        if word < 6:
+            self.param_addr += 1
+            return
+        if None in self.staging:
+            self.memory[position] = None
+        else:
+            self.memory[position] = Position.from_words(self.staging)
+        self.param_addr = ((position + 1) % MAX_LENGTH) << 3
+
+    def drop(self):
+        """A residue past the 1,024th is dropped."""
+        self.overflow = True
+
+    def read(self, index, busy=False, occupancy=0, batches=0, hits=0):
+        values = {
+            REG_ID: ID_VALUE,
+            REG_STATUS: (int(busy) | int(self.refused) << 1 | int(self.overflow) << 2
+                         | (occupancy & 0x1F) << 4),
+            REG_MODEL_LEN: self.model_len,
+            REG_THRESHOLD: self.threshold & 0xFFFF,
+            REG_PARAM_ADDR: self.param_addr,
+            REG_BATCH_COUNT: batches & 0xFFFFFFFF,
+            REG_HIT_COUNT: hits & 0xFFFFFFFF,
+        }
+        return values.get(index, 0)
+
+    def model(self):
+        """The model in force, or None while MODEL_LEN is 0."""
+        if self.model_len == 0:
+            return None
+        positions = self.memory[:self.model_len]
+        if None in positions:
+            raise ValueError("the model uses a position that is undefined")
+        return Model(positions, self.model_len, self.threshold)
+
+
+# --------------------------------------------------------------------------
+# Hit stream held low
+# --------------------------------------------------------------------------
+
+HIT_FIFO_DEPTH = 16
+WORDS_PAST_FULL = 2
+
+
+def credit_stall(result, threshold, space=HIT_FIFO_DEPTH):
+    """Index of the first sequence of a scored batch that cannot close while
+    hit_ready stays low, or None when the whole batch is scored.
+
+    `space` is the number of FIFO entries that no waiting record holds. A
+    sequence takes a credit when the residue that closes it is issued: the
+    start of the next sequence, or the batch's last residue for the last one.
+    A credit comes back when its sequence scores below the threshold. The
+    last residue takes both of its credits at once when it is a sequence of
+    its own.
+    """
+    records = result.sequences
+    count = len(records)
+    hits_closed = 0
+    for index, record in enumerate(records):
+        if index == count - 1 and count > 1 and record.length == 1:
+            break
+        needed = 2 if (index == count - 2 and records[-1].length == 1) else 1
+        if space - hits_closed < needed:
+            return index
+        hits_closed += int(record.score >= threshold)
+    return None
+
+
+def words_taken_with_hits_held(batches, threshold):
+    """Number of residue words that an idle block takes when hit_ready stays
+    low. `batches` holds (words, result) for each batch in stream order.
+
+    Batches are scored one after the other until one stalls on its credits.
+    The other batch buffer then takes the next batch, and the word registers
+    take two more words.
+    """
+    space = HIT_FIFO_DEPTH
+    taken = 0
+    for index, (words, result) in enumerate(batches):
+        taken += words
+        if credit_stall(result, threshold, space) is not None:
+            rest = [count for count, _ in batches[index + 1:]]
+            return taken + sum(rest[:1]) + min(WORDS_PAST_FULL, sum(rest[1:2]))
+        space -= len(result.hits)
+    return taken

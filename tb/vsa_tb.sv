@@ -2343,6 +2343,334 @@ module vsa_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: collisions
+    // ------------------------------------------------------------------------
+
+    // One transfer, with res_ready and the acknowledge timed at the ports
+    task timed_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output int low_cycles, output int low_runs, output int ack_edges);
+      logic [31:0] rdata;
+      bit          done;
+      low_cycles = 0;
+      low_runs = 0;
+      ack_edges = 0;
+      fork
+        host_transfer(write, addr, wdata, rdata, done);
+        begin
+          bit was_low;
+          was_low = 0;
+          wait (drive_reg_req === 1'b1);
+          while (reg_ack !== 1'b1) begin
+            @(negedge clk);
+            if (res_ready !== 1'b1 && !was_low)
+              low_runs++;
+            if (res_ready !== 1'b1)
+              low_cycles++;
+            was_low = res_ready !== 1'b1;
+          end
+        end
+        begin
+          wait (drive_reg_req === 1'b1);
+          do begin
+            @(posedge reg_clk);
+            ack_edges++;
+            #0.05;
+          end while (reg_ack !== 1'b1);
+        end
+      join
+      check(done, $sformatf("collisions: transfer to %h not completed", addr));
+    endtask
+
+    // Reads STATUS until busy is 0
+    task wait_not_busy(input int tries, output logic [31:0] status);
+      for (int t = 0; t < tries; t++) begin
+        host_read(REG_STATUS, status);
+        if (!status[0])
+          return;
+      end
+      fail($sformatf("collisions: STATUS.busy still 1 after %0d reads", tries));
+    endtask
+
+    task wait_accepted(input int count, input string what);
+      for (int c = 0; c < 20000 && words_accepted < count; c++)
+        @(posedge clk);
+      check(words_accepted >= count, $sformatf("%s: %0d words accepted, expected %0d", what,
+                                               words_accepted, count));
+    endtask
+
+    // Replaces the expected hits of the last batch by those of the shadow
+    task rescore_last_batch(input logic [63:0] words [$]);
+      int ordinal;
+      ordinal = batches_total - 1;
+      while (exp_q.size() > 0 && exp_q[exp_q.size() - 1].ordinal == ordinal) begin
+        void'(exp_q.pop_back());
+        hits_expected--;
+      end
+      decode_batch(words);
+      ref_score(sh_length, sh_threshold, batch_number - 1);
+      foreach (ref_hits[h]) begin
+        expected_hit_t entry;
+        entry.data = ref_hits[h];
+        entry.ordinal = ordinal;
+        entry.last = (h == ref_hits.size() - 1);
+        exp_q.push_back(entry);
+        hits_expected++;
+      end
+    endtask
+
+    task test_collisions();
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [31:0] unused;
+      bit          done;
+      int          low_cycles;
+      int          low_runs;
+      int          ack_edges;
+      int          accepted;
+      int          hits_before;
+      int          performed;
+      int          skipped;
+      int          lows;
+      int          refusals;
+      logic [7:0]  addresses [$];
+      for (int p = 0; p < 10; p++)
+        new_params[p] = random_position(6);
+      load_positions(0, 8);
+      set_model(6, 16'h8000);
+      sink_mode = SINK_READY;
+      src_gap_pct = 0;
+
+      // Every access holds res_ready low for two cycles
+      wait_cycles(10);
+      addresses = '{REG_ID, REG_STATUS, REG_MODEL_LEN, REG_THRESHOLD, REG_PARAM_ADDR,
+                    REG_PARAM_DATA, REG_BATCH_COUNT, REG_HIT_COUNT, 8'h5A, 8'hFF};
+      for (int a = 0; a < 2 * addresses.size(); a++) begin
+        bit          write;
+        logic [7:0]  addr;
+        logic [31:0] data;
+        write = a >= addresses.size();
+        addr = addresses[a % addresses.size()];
+        case (addr)
+          REG_MODEL_LEN:  data = 6;
+          REG_THRESHOLD:  data = 32'h8000;
+          REG_PARAM_DATA: data = 32'h0101_0101;
+          REG_PARAM_ADDR: data = 8 * 8;
+          default:        data = 0;
+        endcase
+        if (write && addr == REG_PARAM_DATA)
+          host_write(REG_PARAM_ADDR, 8 * 8);
+        timed_transfer(write, addr, data, low_cycles, low_runs, ack_edges);
+        if (write)
+          shadow_write(addr, data);
+        check(low_runs == 1 && low_cycles == 2,
+              $sformatf("collisions: %s of %h holds res_ready low %0d cycles in %0d runs, expected 2 in 1",
+                        write ? "write" : "read", addr, low_cycles, low_runs));
+        check(ack_edges >= 6 && ack_edges <= 7,
+              $sformatf("collisions: %s of %h acknowledged after %0d reg_clk edges, expected 6 to 7",
+                        write ? "write" : "read", addr, ack_edges));
+      end
+      load_positions(8, 2);
+
+      // A word waiting while MODEL_LEN is 0 is taken once it is written
+      host_write(REG_MODEL_LEN, 0);
+      host_write(REG_THRESHOLD, 32'hFFE0);
+      accepted = words_accepted;
+      expect_no_acceptance = 1;
+      add_sequences(BATCH_LIMIT, 20, 200, 1'b0);
+      push_batch(0);
+      wait_cycles(100);
+      check(words_accepted == accepted, "collisions: word accepted while MODEL_LEN is 0");
+      expect_no_acceptance = 0;
+      shadow_write(REG_MODEL_LEN, 10);
+      host_transfer(1'b1, REG_MODEL_LEN, 10, unused, done);
+      wait_words_in_batch(0, 5000);
+      host_transfer(1'b1, REG_THRESHOLD, 32'h7FFF, unused, done);
+      host_expect(REG_STATUS, STATUS_REFUSED | STATUS_BUSY, STATUS_REFUSED | STATUS_BUSY,
+                  "THRESHOLD written after a waiting word was taken");
+      host_expect(REG_THRESHOLD, 32'hFFE0, 32'hFFFF_FFFF, "THRESHOLD after the refused write");
+      host_write(REG_STATUS, STATUS_REFUSED);
+      wait_idle("collisions waiting word");
+
+      // Hits held while the next batches arrive: the stalled batch, the next
+      // one and two words of the one after are taken
+      set_model(6, 16'h8000);
+      sink_mode = SINK_HOLD;
+      hits_before = hits_received;
+      accepted = words_accepted;
+      add_sequences(40, 1, 1, 1'b0);
+      push_batch(0);
+      add_sequences(100, 1, 9, 1'b0);
+      push_batch(0);
+      add_sequences(64, 1, 9, 1'b0);
+      push_batch(0);
+      wait_cycles(2500);
+      check(words_accepted - accepted == 5 + 13 + 2,
+            $sformatf("collisions: %0d words taken with hits held, expected %0d",
+                      words_accepted - accepted, 5 + 13 + 2));
+      lows = 0;
+      for (int c = 0; c < 300; c++) begin
+        @(negedge clk);
+        if (res_ready !== 1'b0)
+          lows++;
+      end
+      check(lows == 0, $sformatf("collisions: res_ready high in %0d cycles with both buffers full", lows));
+      host_read(REG_STATUS, status);
+      check(status[8:4] == FIFO_DEPTH && status[0],
+            $sformatf("collisions: STATUS %h with hits held, expected 16 records and busy", status));
+      check(hit_valid === 1'b1, "collisions: no hit offered while held");
+      check(hits_received == hits_before, "collisions: hit taken while drive_hit_ready was low");
+      sink_mode = SINK_READY;
+      wait_idle("collisions hits held");
+
+      // Busy falls with records still waiting; a new model applies only to
+      // the batches after it
+      sink_mode = SINK_HOLD;
+      hits_before = hits_received;
+      for (int s = 0; s < 10; s++)
+        add_sequence(rnd_range(1, 9), 1'b0);
+      push_batch(0);
+      for (int c = 0; c < 5000 && src_q.size() != 0; c++)
+        @(posedge clk);
+      wait_not_busy(40, status);
+      check(status[8:4] == 10, $sformatf("collisions: %0d records waiting after the batch, expected 10",
+                                         status[8:4]));
+      check(hit_valid === 1'b1 && hits_received == hits_before,
+            "collisions: records not held while STATUS.busy is 0");
+      check_counters("collisions, batch scored and its records waiting");
+      new_params[6] = hot_position();
+      load_positions(6, 1);
+      set_model(7, 16'h0100);
+      expect_flags("model written while records wait");
+      add_sequences(300, 2, 30, 1'b0);
+      push_batch(0);
+      wait_cycles(400);
+      sink_mode = SINK_RANDOM;
+      sink_ready_pct = 50;
+      wait_idle("collisions records waiting");
+      sink_mode = SINK_READY;
+
+      // STATUS.overflow set by dropped residues against a clearing write
+      set_model(6, 16'h8000);
+      accepted = words_accepted;
+      add_sequences(BATCH_LIMIT + 24, 1, 50, 1'b0);
+      push_batch(0, 1'b0);
+      wait_accepted(accepted + 131, "collisions overflow");
+      wait_cycles(20);
+      host_expect(REG_STATUS, STATUS_OVERFLOW | STATUS_BUSY, STATUS_OVERFLOW | STATUS_BUSY,
+                  "overflow set before the batch ends");
+      host_write(REG_STATUS, STATUS_OVERFLOW);
+      host_expect(REG_STATUS, STATUS_BUSY, STATUS_OVERFLOW | STATUS_BUSY,
+                  "overflow cleared while the batch is open");
+      src_hold = 1;
+      add_sequences(480, 1, 50, 1'b0);
+      push_batch(0);
+      fork
+        host_transfer(1'b1, REG_STATUS, STATUS_OVERFLOW, unused, done);
+        begin
+          wait (drive_reg_req === 1'b1);
+          src_hold = 0;
+        end
+      join
+      wait_idle("collisions overflow");
+      expect_flags("overflow set again by residues dropped after the clear");
+      host_write(REG_STATUS, STATUS_OVERFLOW);
+
+      // An empty batch is busy for three cycles after its last word
+      accepted = words_accepted;
+      push_word(absent_word(), 1'b0);
+      push_word(absent_word(), 1'b1);
+      wait_accepted(accepted + 2, "collisions empty batch");
+      host_read(REG_STATUS, status);
+      check(!status[0], $sformatf("collisions: STATUS %h read after an empty batch, expected not busy",
+                                  status));
+
+      // A one-word batch against the write of word 6, in each cycle around
+      // it. Hits are held until the outcome is known, and the batch is
+      // scored again with the old position when the write was refused.
+      set_model(6, 16'h8000);
+      refusals = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        logic [223:0] saved;
+        logic [63:0]  words [$];
+        saved = sh_params[0];
+        new_params[0] = random_position(6);
+        host_write(REG_PARAM_ADDR, 0);
+        for (int w = 0; w < 6; w++)
+          host_write(REG_PARAM_DATA, new_params[0][32*w +: 32]);
+        sink_mode = SINK_HOLD;
+        src_hold = 1;
+        add_sequences(offset % 2 + 1, 1, 1, 1'b0);
+        push_batch(0);
+        words.push_back(src_q[0].data);
+        accepted = words_accepted;
+        shadow_write(REG_PARAM_DATA, new_params[0][192 +: 32]);
+        fork
+          host_transfer(1'b1, REG_PARAM_DATA, new_params[0][192 +: 32], unused, done);
+          begin
+            wait (drive_reg_req === 1'b1);
+            wait_cycles(offset);
+            src_hold = 0;
+          end
+        join
+        wait_accepted(accepted + 1, "collisions commit");
+        host_read(REG_STATUS, status);
+        if (status[1]) begin
+          refusals++;
+          sh_params[0] = saved;
+          sh_param_addr = 6;
+          rescore_last_batch(words);
+          host_write(REG_STATUS, STATUS_REFUSED);
+          host_write(REG_PARAM_DATA, new_params[0][192 +: 32]);
+        end
+        sink_mode = SINK_READY;
+        wait_idle($sformatf("collisions commit, offset %0d", offset));
+      end
+      note($sformatf("one-word batch against a commit: %0d of 16 writes refused", refusals));
+      check(refusals > 0 && refusals < 16, "collisions: the commit never met the batch from both sides");
+
+      // Register reset in the write of word 6: PARAM_ADDR tells whether it
+      // was performed
+      performed = 0;
+      skipped = 0;
+      for (int trial = 0; trial < 14; trial++) begin
+        real offset;
+        new_params[7] = random_position(6);
+        host_write(REG_PARAM_ADDR, 7 * 8);
+        for (int w = 0; w < 6; w++)
+          host_write(REG_PARAM_DATA, new_params[7][32*w +: 32]);
+        offset = real'(trial) * 0.6 * REG_PERIOD + real'(rnd_range(0, 99)) / 10.0;
+        fork
+          host_transfer(1'b1, REG_PARAM_DATA, new_params[7][192 +: 32], unused, done);
+          begin
+            wait (drive_reg_req === 1'b1);
+            #(offset);
+            register_reset_min();
+          end
+        join
+        host_read(REG_PARAM_ADDR, value);
+        if (value == 8 * 8) begin
+          performed++;
+          shadow_write(REG_PARAM_DATA, new_params[7][192 +: 32]);
+        end else begin
+          skipped++;
+          check(value == 7 * 8 + 6,
+                $sformatf("collisions: PARAM_ADDR %h after a register reset in a write, expected %h or %h",
+                          value, 7 * 8 + 6, 8 * 8));
+          check(!done, "collisions: acknowledged PARAM_DATA write not performed");
+          sh_param_addr = 12'(value);
+          host_write(REG_PARAM_DATA, new_params[7][192 +: 32]);
+        end
+        set_model(8, 16'h8000);
+        add_sequences(rnd_range(20, 80), 1, 9, 1'b0);
+        push_batch(0);
+        wait_idle($sformatf("collisions register reset, trial %0d", trial));
+      end
+      note($sformatf("register reset in a PARAM_DATA write: %0d performed, %0d not", performed, skipped));
+      check(performed > 0 && skipped > 0, "collisions: the register reset never met both sides of the write");
+      check_counters("collisions");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -2455,6 +2783,7 @@ module vsa_tb;
           test_paths();
         end
         "random":   test_random();
+        "collisions": test_collisions();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
 
