@@ -115,7 +115,7 @@ run that covers it. Test names are runs of the top-level testbench
      - One register stage beside ``u_tile_0`` for all its top inputs and the
        fold return, clocked from the tile taps. Long runs on Metal5 and
        Metal3.
-     - Placed timing at the top, slow corner (``runs/``)
+     - Placed timing at the top, slow corner (run top-p1)
    * - R11 SRAM input hold left out of the hold-buffer budget
      - The kit's slow-corner hold is about 1.0 ns on data and mask and 0.85
        ns on address. 968 SRAM inputs need about 15,800 um2 of padding, 7.3%
@@ -154,8 +154,11 @@ run that covers it. Test names are runs of the top-level testbench
      - ``+test=stream`` with 1,024-residue batches and absent slots in every
        slot position
 
-Two further points came out of the same checks. Seven PEs per tile give
-about 85.2% on the reference workload because 42 PEs need five folds for 180
-positions, so that value is avoided although it is not impossible. The
-workload figure takes half the span from the last hit of the second batch
-to that of the fourth, so that the first batch's fill does not enter it.
+2. Further points
+=================
+
+Two further points came out of the same checks. Seven PEs per tile are
+allowed but avoided, because the 42 PEs then need five folds for 180
+positions. That gives about 85.2% on the reference workload. The workload
+figure takes half the span from the last hit of the second batch to that of
+the fourth, so that the fill of the first batch does not enter it.

@@ -182,9 +182,9 @@ tile's incoming index equals p. Broadcast position j (from 0) therefore
 loads into tile t one cycle later than into tile t-1.
 
 Let S be the first slot of the new fold. The feeder places G bubbles
-(slots S-G to S-1) between the last slot of the old fold and S, and ``u_tile_0``'s
-broadcast register holds position j in cycle S-6+j. The window in which PE
-k can load is derived in the following table.
+(slots S-G to S-1) between the last slot of the old fold and S. The
+broadcast register of ``u_tile_0`` holds position j in cycle S-6+j. The
+window in which PE k can load is derived in the following table.
 
 ====================================================  =============================
 Event at PE k                                         Cycle
@@ -303,8 +303,8 @@ T_hit = 57.
 With ``hit_ready`` high, the array runs at full rate while every 16
 consecutive sequences hold at least 64 residues, which means sequences that
 average four residues or more. This holds for any round trip of up to 64
-cycles, and T_hit is 57. Shorter sequences are throttled by bubbles and are never lost.
-Earlier folds take no credits.
+cycles, which covers T_hit. Shorter sequences are throttled by bubbles and
+are never lost. Earlier folds take no credits.
 
 5.3 Throughput measurement
 --------------------------
@@ -398,8 +398,8 @@ cycles exceed four ``clk`` cycles) and 80 ns for ``reg_rst_n``. Both clocks
 must run during a reset. Both resets may be asserted together, and either
 may be asserted in any cycle of a transfer. ``res_ready`` can rise at most
 16 ``clk`` cycles after ``rst_n`` rises, which covers the two synchronizer
-stages, the six tile release stages and the cycles the feeder needs before it can
-take a word.
+stages, the six tile release stages and the cycles the feeder needs before
+it can take a word.
 
 6.4 Test mode
 -------------
@@ -425,17 +425,18 @@ shift     1            1              25 MHz, 25 MHz       Scan load and unload
 
 Scan is full, and every flip-flop is on a chain. Every clock gate is a
 ``vsa_clock_gate`` around sg13g2_slgcp_1 with its test enable on
-``scan_en``, so every gated register shifts. Chains keep to one clock
-domain. Chains 0 to 6 hold the ``clk`` flip-flops: chain k enters
-``u_tile_0`` straight from ``scan_in[k]``, as the RTL joins them, runs east
-through the six tiles' eastbound segments, turns in the east margin, comes
-back west through their westbound segments and then through a band of the
-top's ``clk`` flip-flops to ``scan_out[k]``. Chain 7 holds the ``reg_clk``
-flip-flops. ``scan_out`` is tied to 0 in the RTL, and the flow stitches the
-chains (flow/tile/place.tcl, flow/top/place.tcl). In the flow's stitching of
-run top-r8 a tile segment holds 165 or 166 flip-flops, each top band 457,
-so chain k holds 12 tile segments and one band, about 2,450 flip-flops;
-chain 7 holds 125. No chain ends on a synchronizer's first stage.
+``scan_en``, so every gated register shifts. Each chain keeps to one clock
+domain. Chains 0 to 6 hold the ``clk`` flip-flops. Chain k enters
+``u_tile_0`` straight from ``scan_in[k]``, as the RTL joins them, and runs
+east through the eastbound segments of the six tiles. It turns in the east
+margin, comes back west through their westbound segments and then passes a
+band of the top's ``clk`` flip-flops to ``scan_out[k]``. Chain 7 holds the
+``reg_clk`` flip-flops. ``scan_out`` is tied to 0 in the RTL, and the flow
+stitches the chains (flow/tile/place.tcl, flow/top/place.tcl). In the
+stitching of run top-r8 a tile segment holds 165 or 166 flip-flops and each
+top band 457. Chain k therefore holds 12 tile segments and one band, about
+2,450 flip-flops, and chain 7 holds 125. No chain ends on the first stage of
+a synchronizer.
 
 8. Clocks and constraints
 =========================
@@ -472,8 +473,8 @@ the clock at the block's registers, so the insertion delay does not enter
 them. Every input except ``hit_ready`` is registered before use, and every
 output is driven by a flip-flop. ``hit_ready`` selects the next value of the
 hit output register directly, because a held hit must be replaced in the
-cycle it is accepted. The following table gives the budgets in mode func and the time
-left inside the block.
+cycle it is accepted. The following table gives the budgets in mode func and
+the time left inside the block.
 
 =================================  ===========  ================  ===================
 Interface                          Clock        Outside, in/out   Inside, after setup
@@ -691,10 +692,11 @@ The following table gives the straps of each level.
 ==========  ==============================================  ==============================
 Level       Straps                                          Role
 ==========  ==============================================  ==============================
-Tile        Metal1 rails 0.44 um; TopMetal1 2.2 um, one     supply pins of the tile
-            pair every 75.6 um
-Top         Metal1 rails; TopMetal1 2.2 um every 75.6 um    cells of the top region
-            in the top region
+Tile        Metal1 rails of 0.44 um                         cell rails
+Tile        TopMetal1 2.2 um, one pair every 75.6 um        supply pins of the tile
+Top         Metal1 rails                                    cell rails
+Top         TopMetal1 2.2 um every 75.6 um in the top       cells of the top region
+            region
 Top         Metal5 2.0 um every 20 um over the SRAMs        SRAM supply pins on Metal4
 Top         TopMetal2 4.0 um every 60 um over the die       block supply pins, joined to
                                                             the tiles' TopMetal1 straps
@@ -704,9 +706,10 @@ The sign-off run of the tile on its fixed outline (run tile-r9) read a
 static drop of 1.0 mV (0.08%) at the workload's 8.2 mW, fed over the tile's
 supply pins. The top's sign-off run (run top-r10) read 1.1 mV (0.09%) on
 VDD and 1.0 mV on VSS at 77.9 mW, fed over the top's TopMetal2 pins. The
-clock lane under the tiles keeps three rows: a fourth would put its VSS
-rail half inside the tiles' abstracts, where the lane's TopMetal1 cannot
-reach it (run top-r8 read six shorts there and a 1.74% drop on that rail).
+clock lane under the tiles keeps three rows. A fourth row would put its VSS
+rail half inside the abstracts of the tiles, where the TopMetal1 of the lane
+cannot reach it. Run top-r8 read six shorts there and a 1.74% drop on that
+rail.
 
 11. Tile size
 =============
