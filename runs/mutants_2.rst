@@ -18,15 +18,13 @@ had not settled them. The mutant check alone was run again on the RTL of
 
 The following table gives the three runs.
 
-==========  ========  ===========  ====================================  ===========
-Patience    Time      All draw     Mutant 0 (``u_feeder.ready_q`` never  Survivors
-                                   reset)
-==========  ========  ===========  ====================================  ===========
-4 (top-r10)   859 s   24 of 30     set aside by rule                     1, 9, 15,
-                                                                         26, 28, 29
-16            750 s   24 of 30     proved equivalent                     same six
-64            861 s   24 of 30     set aside by rule                     same six
-==========  ========  ===========  ====================================  ===========
+============  ========  ========  ==============================  ===================
+Patience      Time      All draw  Mutant 0 (ready_q not reset)    Survivors
+============  ========  ========  ==============================  ===================
+4 (top-r10)   859 s     24 of 30  set aside by rule               1, 9, 15, 26, 28, 29
+16            750 s     24 of 30  proved equivalent               the same six
+64            861 s     24 of 30  set aside by rule               the same six
+============  ========  ========  ==============================  ===================
 
 More patience settled none of the six. Mutant 0 was already replaced at
 patience 4, set aside without proof, and at patience 16 its proof finished
