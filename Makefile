@@ -104,21 +104,25 @@ top-final: top-route
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-HANDOFF = build/handoff
+# GDS, abstract LEF, final netlist, and by corner SPEF, Liberty and stand-alone
+# SDC of both levels, then each level's views read alone in plain OpenSTA.
+# handoff does the same on whatever final databases are present.
+HANDOFF      = build/handoff
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff/Makefile.inc HANDOFF=$(abspath $(HANDOFF)) \
+               TILE_SIGNED=$(abspath $(TILE_SIGNED)) TOP_RESULTS=$(abspath $(TOP_RESULTS)) HANDOFF_THREADS=$(CORES)
+
+.PHONY: handoff pin-tables
 
 views: tile-views top-final
-	mkdir -p $(HANDOFF)
-	cp $(TILE_SIGNED)/6_final.gds $(HANDOFF)/vsa_tile.gds
-	cp $(TILE_SIGNED)/vsa_tile.lef $(HANDOFF)/vsa_tile.lef
-	cp $(TILE_SIGNED)/6_final.v $(HANDOFF)/vsa_tile.v
-	cp $(TILE_SIGNED)/6_final.spef $(HANDOFF)/vsa_tile.spef
-	cp build/tile/views/vsa_tile_*.lib $(HANDOFF)/
-	cp constraints/vsa_tile.sdc constraints/vsa_tile_func.sdc constraints/vsa_tile_shift.sdc $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vsa_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vsa_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vsa_top.spef
-	cp constraints/vsa_top.sdc constraints/vsa_top_func.sdc constraints/vsa_top_shift.sdc $(HANDOFF)/
-	$(TOP_MAKE) top-abstract HANDOFF=$(CURDIR)/$(HANDOFF)
+	$(MAKE) --no-print-directory handoff
+
+handoff:
+	$(HANDOFF_MAKE) handoff-tile handoff-top handoff-sta
+
+# Pin order tables of the documentation, from the hand-off abstracts
+pin-tables: views
+	$(PYTHON) scripts/pin_order.py tile $(HANDOFF)/vsa_tile.lef doc/pins_tile.rst
+	$(PYTHON) scripts/pin_order.py top $(HANDOFF)/vsa_top.lef doc/pins_top.rst
 
 # ------------------------------------------------------------------------------
 # Checks
