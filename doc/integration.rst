@@ -502,35 +502,60 @@ TopMetal2   13.5%          25%             top-r10, GDS
 =================
 
 ``make views`` builds the hand-off views of both levels into
-``build/handoff``. A stage reruns only when its inputs change. From a clean
-checkout the command therefore runs the tile from synthesis through its ECO
-and timing views, then the top to GDS, and copies the results. The following
-table lists the files.
+``build/handoff`` and then reads each level's views alone in a plain
+OpenSTA session. A stage of the flow reruns only when its inputs change, so
+from a clean checkout the command first runs the tile from synthesis
+through its ECO and the top to GDS. The following table lists the files.
 
-===========  ==============================================  ==========================================
-View         Tile                                            Top
-===========  ==============================================  ==========================================
-GDS          ``vsa_tile.gds`` (ECO variant)                  ``vsa_top.gds``
-Abstract     ``vsa_tile.lef``                                ``vsa_top.lef``
-Liberty      ``vsa_tile_slow.lib``, ``vsa_tile_typ.lib``,    none
-             ``vsa_tile_fast.lib``
-Netlist      ``vsa_tile.v``                                  ``vsa_top.v``
-SPEF         ``vsa_tile.spef``, the flow's extraction        ``vsa_top.spef``, the flow's extraction
-SDC          ``vsa_tile.sdc``, ``vsa_tile_func.sdc``,        ``vsa_top.sdc``, ``vsa_top_func.sdc``,
-             ``vsa_tile_shift.sdc``                          ``vsa_top_shift.sdc``
-===========  ==============================================  ==========================================
+=========================  ===================================================================
+File                       Content
+=========================  ===================================================================
+``LEVEL.gds``              Final layout (the tile after its ECO)
+``LEVEL.lef``              Abstract with the signal pins, the Metal1 to Metal5 obstructions
+                           and the supply pins (TopMetal1 at the tile, TopMetal1 and TopMetal2
+                           at the top)
+``LEVEL.v``                Final netlist with the antenna diodes, without fill
+``LEVEL_CORNER.spef``      Extraction at slow, typ and fast
+``LEVEL_MODE_CORNER.sdc``  Stand-alone constraints of mode func or shift at one corner, with
+                           every port budget resolved to a number
+``LEVEL_CORNER.lib``       Timing model of one corner, library ``LEVEL_CORNER``, written with
+                           the func constraints of that corner
+=========================  ===================================================================
 
-The views are rebuilt from a clean checkout, with the tools installed, by the
-following command. ``CORES`` sets the number of threads. ::
+LEVEL is ``vsa_tile`` or ``vsa_top``. Each Liberty file is written in a
+session of its own, and the top's reads only the tile's view of the same
+corner. The kit has nominal extraction rules only. Typical is the nominal
+extraction, and slow and fast scale it by the spread of the kit's own min,
+nom and max rule sets, measured on each layout at build time (at the top
+1.047 in resistance and 1.134 in ground capacitance at slow). Sign-off
+scales the nominal extraction by 1.12 and 0.88 in capacitance alone.
+
+The following table gives the worst slack that the plain session reads on
+the views of run handoff-1 (tiles of tile-r11, top of top-r10) against the
+sign-off runs.
+
+=====  =====  ============  ==============  ===============
+Level  Mode   Check         Hand-off views  Sign-off
+=====  =====  ============  ==============  ===============
+Top    func   setup, slow   +0.6878 ns      +0.688 ns
+Top    func   hold, fast    +0.0374 ns      +0.038 ns
+Top    shift  setup, slow   +23.618 ns      +23.623 ns
+Tile   func   setup, slow   -0.0037 ns      +0.015 ns
+Tile   func   hold, fast    +0.0752 ns      +0.075 ns
+=====  =====  ============  ==============  ===============
+
+The tile's worst setup path (``res_code_in[0]`` into
+``g_pe[0].u_pe/emission_q[7]``) misses by 3.7 ps on the hand-off's slow
+parasitics, whose ground capacitance is 1.4 points above sign-off's. The
+tile's margin at the slow corner is thus smaller than the difference
+between the two readings of the corner spread.
+
+The views are rebuilt from a clean checkout by the following command, in
+which ``CORES`` sets the number of threads. ::
 
     make views CORES=8
 
-Run clean-1 rebuilt both levels from a clean clone of fd59dbb in about 80
-minutes, the tile on six threads and the top on eight. Its DEF files and
-netlists matched those of the signed-off runs byte for byte. Its GDS files
-differed, the top's at 2,424 bytes, and the differences that were inspected
-are date fields in the library and structure headers. ``make signoff`` runs
-the same stages and then the sign-off of each level.
+``make pin-tables`` writes the Pin order documents from the two abstracts.
 
 10. Open items
 ==============
@@ -550,22 +575,17 @@ following table gives every item that is open for the hand-off.
      - Open in sign-off and listed in ``signoff/pending`` with the reason
        for each of the six survivors.
      - 24 of 30 caught, 80% against 85% (top-r10, sign-off)
-   * - Liberty of the top
-     - Not in the hand-off. The top's abstract step writes slow and fast
-       views only, and ``make views`` does not copy them.
+   * - Tile setup on the hand-off's slow parasitics
+     - The scaled slow extraction reads the tile's worst setup path 3.7 ps
+       short. Sign-off passes it with its own scaling.
+     - -0.0037 ns (handoff-1), +0.015 ns (tile-r11, sign-off)
+   * - Corner extraction
+     - The kit has nominal extraction rules only. The slow and fast SPEF
+       files are scaled extractions (section 9).
      -
-   * - SPEF per corner
-     - The hand-off holds one SPEF per level, the flow's own extraction.
-       Sign-off extracts each corner afresh and keeps no copy in the
-       hand-off.
-     -
-   * - Standalone SDC
-     - The SDC files source the sign-off tool's helper
-       (``/opt/signoff/sdc.tcl``) for the port reference and use Tcl
-       control flow, so they do not load without that tool.
-     -
-   * - Hand-off folder
-     - ``make views`` has not yet been run on the signed-off layouts.
+   * - Test-pin arcs in the timing models
+     - The Liberty files are written with the func constraints, so the
+       top's has no arcs at ``scan_en`` and ``test_mode``.
      -
    * - Metal density and fill
      - Not checked at either level. The GDS holds no metal fill.
