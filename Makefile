@@ -24,7 +24,7 @@ TILE_SCRIPTS = flow/tile flow/common constraints/vsa_tile.sdc
 TOP_SOURCES  = rtl $(TOP_KEYS)/design_files.txt flow/top/config.mk flow/top/canonicalize.tcl constraints/vsa_top.sdc
 TOP_SCRIPTS  = flow/top flow/common constraints/vsa_top.sdc
 
-.PHONY: all test bench early-tile early-top check-floorplan model-test \
+.PHONY: all test bench formal early-tile early-top check-floorplan model-test \
         tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views \
         top-synth top-floorplan top-place top-cts top-route top-final \
         views signoff signoff-tile signoff-top own-checks clean
@@ -142,6 +142,11 @@ early-tile: tile-place
 
 early-top: top-synth
 	$(SIGNOFF) run signoff/vsa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES) --out build/checks/early_top
+
+# Module-level proofs of two mutants that the sign-off's proof leaves open,
+# about 15 minutes on two threads, outside continuous integration
+formal:
+	tests/formal/run.sh
 
 # Continuous integration: function, constraints, and the tile through placement
 test: model-test bench early-top check-floorplan early-tile
