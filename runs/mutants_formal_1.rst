@@ -155,3 +155,14 @@ These proofs leave the sign-off's verdicts as they were. Mutants 1 and 9
 still count as survivors there, and the top's mutant check passes only when
 the benches catch two more of the others (15, 26, 28 and 29) or the
 sign-off decides these two itself.
+
+A monitor of the three rules was tried in the testbench, as a checker bound
+into ``vsa_loader``. It failed once on each forced violation (a start while
+writing, a start at base ``model_len``, a parameter write 40 cycles after a
+start) and passed every bench run. It did not land, because the sign-off's
+``design`` check refuses a bench that reaches inside the design
+(``bench/inside``), and the flattened netlists of the mutant and gate runs
+have no ``u_loader`` scope. In those scratch runs the closest approach to
+each rule was a start 2 cycles after ``writing`` fell, a start at base
+``model_len - 1``, and a parameter write 80 cycles after a start. The rules
+could be checked as assertions in the RTL, which is frozen.
