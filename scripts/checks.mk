@@ -18,6 +18,7 @@ TOP_RESULTS    ?= build/top/results/ihp-sg13g2/vsa_top/base
 TILE_ODB          ?= $(TILE_RESULTS)/6_final.odb
 TOP_ODB           ?= $(TOP_RESULTS)/6_final.odb
 TOP_PLACED_ODB    ?= $(TOP_RESULTS)/3_place.odb
+TILE_PLACED_ODB   ?= build/tile/results/ihp-sg13g2/vsa_tile/base/3_place.odb
 TILE_SCAN_NETLIST ?= $(TILE_RESULTS)/6_final.v
 TOP_SCAN_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
@@ -43,10 +44,10 @@ flat_env = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(TOP_SDC_$(1)) \
            FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(2))
 
 .PHONY: checks check-four-state check-scan check-flat-timing check-clock-tree \
-        check-hold-area check-channels check-top-floorplan check-cells
+        check-hold-area check-channels check-floorplans check-cells
 
 checks: check-four-state check-scan check-flat-timing check-clock-tree check-hold-area check-channels \
-        check-top-floorplan check-cells
+        check-floorplans check-cells
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -103,13 +104,15 @@ check-channels:
 	  { echo "FAIL channel_crossing: no verdict, see $(CHECK_WORK)/channels/top.log"; status=1; }; \
 	exit $$status
 
-# Top region utilization, ports, keep-outs and chains on the placed top
-check-top-floorplan:
+# Utilization, pins, keep-outs and chains of each placed level
+check-floorplans:
 	@mkdir -p $(CHECK_WORK)/floorplan; status=0; \
-	$(OPENROAD_CHECK) -python -exit scripts/check_floorplan.py top $(TOP_PLACED_ODB) flow/top/config.mk \
-	  >$(CHECK_WORK)/floorplan/top.log 2>&1 || status=1; \
-	grep -E '^(ok|FAIL|top:)' $(CHECK_WORK)/floorplan/top.log || \
-	  { echo "FAIL check_floorplan top: no verdict, see $(CHECK_WORK)/floorplan/top.log"; status=1; }; \
+	$(foreach level,tile top, \
+	$(OPENROAD_CHECK) -python -exit scripts/check_floorplan.py $(level) \
+	  $(if $(filter tile,$(level)),$(TILE_PLACED_ODB),$(TOP_PLACED_ODB)) flow/$(level)/config.mk \
+	  >$(CHECK_WORK)/floorplan/$(level).log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|$(level):)' $(CHECK_WORK)/floorplan/$(level).log || \
+	  { echo "FAIL check_floorplan $(level): no verdict, see $(CHECK_WORK)/floorplan/$(level).log"; status=1; };) \
 	exit $$status
 
 # Placed cells of each level, reported beside the estimate
