@@ -8,19 +8,21 @@ OPENROAD_CHECK ?= openroad -no_splash -threads 1
 STA_CHECK      ?= sta -no_splash -threads 1
 
 CHECK_WORK     ?= build/scripts
-TILE_RESULTS   ?= build/tile/results/ihp-sg13g2/vsa_tile/eco
-TOP_RESULTS    ?= build/top/results/ihp-sg13g2/vsa_top/base
+# Names of their own, since the project Makefile's TILE_RESULTS is the
+# tile's base variant and the checks judge the ECO variant that is signed off
+CHECK_TILE_RESULTS ?= build/tile/results/ihp-sg13g2/vsa_tile/eco
+CHECK_TOP_RESULTS  ?= build/top/results/ihp-sg13g2/vsa_top/base
 
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
 
-TILE_ODB          ?= $(TILE_RESULTS)/6_final.odb
-TOP_ODB           ?= $(TOP_RESULTS)/6_final.odb
-TOP_PLACED_ODB    ?= $(TOP_RESULTS)/3_place.odb
+TILE_ODB          ?= $(CHECK_TILE_RESULTS)/6_final.odb
+TOP_ODB           ?= $(CHECK_TOP_RESULTS)/6_final.odb
+TOP_PLACED_ODB    ?= $(CHECK_TOP_RESULTS)/3_place.odb
 TILE_PLACED_ODB   ?= build/tile/results/ihp-sg13g2/vsa_tile/base/3_place.odb
-TILE_SCAN_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TOP_SCAN_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TILE_SCAN_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
+TOP_SCAN_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
 
 # Flat timing reads the sign-off run's netlists with the parasitics that it
 # extracts from them for each corner, so that every net name matches.
