@@ -18,7 +18,9 @@ south. Every signal pin sits on the west edge. The function is given in the
 VSA Specification and the ports and registers in the VSA Interface.
 
 The figures in this document come from run top-r10 (commit fd59dbb), which
-holds the tile of run tile-r11 (commit a5bf5fc). Each figure stands in a
+holds the tile of run tile-r11 (commit a5bf5fc). Run clean-2, a ``make signoff``
+from a clean checkout of 535441b, rebuilt both layouts byte for byte and
+read the same sign-off figures. Each figure stands in a
 table with its source. Sign-off figures are read by the ``signoff`` command
 on the extracted layout. Own figures come from the project's checks on the
 sign-off netlists and extraction. Layout figures are read from the run's

@@ -27,6 +27,8 @@ top-r8b   top    04f8ba8   final report     +0.808    0.000     +0.078 f  0     
 top-r8d   top    4a62315   final report     +0.723    0.000     +0.067 f  0         -      -                top_route_2.rst
 top-r9    top    a5bf5fc   sign-off, part   +0.726    0.000     +0.089 f  0         -      (52.9%)          top_route_2.rst
 top-r10   top    fd59dbb   sign-off, OPEN   +0.688 s  0.000     +0.038 s  0         0      371,126 (52.9%)  top_route_2.rst
+clean-2   tile   535441b   sign-off, PASS   +0.015 s  0.000     +0.075 s  0         0      350,847 (58.0%)  clean_build_2.rst
+clean-2   top    535441b   sign-off, OPEN   +0.688 s  0.000     +0.038 s  0         0      371,126 (52.9%)  clean_build_2.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -36,3 +38,21 @@ session, at the worst SRAM input (the flow adds 0.10 ns of hold uncertainty
 there, which this figure leaves out). Rows top-p1 to top-r7 use an early
 abstract or an earlier view of the tile, so figures that cross into a tile
 are estimates.
+
+Other records
+=============
+
+The following records hold analyses, proofs and verification runs that
+changed no layout.
+
+=============  =====================================================================  ====================
+Record         Content                                                                File
+=============  =====================================================================  ====================
+correlation-1  The flow's hold and clock figures against sign-off, and the ECO's fix  correlation_1.rst
+bench-m1       Mutant survivors against legal inputs, and requests that meet          mutants_1.rst
+mutants-p      The top's mutant draw at patience 16 and 64                            mutants_2.rst
+mutants-f1     Module-level proofs of mutant survivors 1 and 9                        mutants_formal_1.rst
+handoff-1      Hand-off views of tile-r11 and top-r10 in plain OpenSTA                handoff_1.rst
+clean-1        Clean-clone rebuild of both levels at fd59dbb                          clean_build_1.rst
+clean-2        Clean-clone make signoff at 535441b                                    clean_build_2.rst
+=============  =====================================================================  ====================
