@@ -86,7 +86,7 @@ the outline, and the supply straps need feeding at both ends.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its layouts are those of run clean-2
+Release 1.0 is commit bd5b1e6. Its layouts are those of run clean-2
 (535441b); the commits between change no input of a flow stage. The
 following table gives the verdict of each level on those databases.
 
