@@ -67,9 +67,11 @@ run again in the same clone on the ECO'd tile, in folders of their own
 (``build/scripts_par``, ``build/scripts_fix``), and the table gives those
 figures. They equal top-r10's except the tile's hold area, which now counts
 the ECO's three delay cells. The tile's scan shift on the ECO'd netlist
-passed as well (14 chains, 2,323 flip-flops). The top's scan shift in the
-table read the tile's netlist before its ECO, whose scan cells and chains
-are the same. Its rerun with the ECO'd tile netlist is listed below.
+passed as well (14 chains, 2,323 flip-flops). The top's scan shift, rerun with
+the ECO'd tile netlist, passed with the same figures (8 chains, 17,262
+flip-flops, 6 release flip-flops held at 0 and 1), and so did the
+floorplan check of both placed levels (tile utilization 58.0%, 777 pins on
+their sides, 14 chains; top region 52.9%).
 
 ==========================  ===========================================================
 Check                       Result
@@ -92,9 +94,10 @@ has 17,568 cells after synthesis and 22,293 placed, of which 5,466 are
 buffers, inverters and delay cells from the clock tree, repair and hold
 fixing.
 
-Not covered. The top's scan shift with the ECO'd tile netlist had not ended
-when this record was written. The commits after 535441b change documents, run records,
+Not covered. The commits after 535441b change documents, run records,
 ``signoff/pending`` (the mutant row's reason, now a ``tool:`` row), the
 ``formal`` target and the own checks' floorplan entry, which now checks the
 placed tile as well. No flow input changed, which the stage keys of the
-final commit confirm, but the two sign-off runs were not repeated at it.
+final commit confirm, but the two whole sign-off runs were not repeated at it. The mutant check
+alone was run at 879b804 and ended OPEN on the new ``tool:`` row, 24 of 30
+as before.
