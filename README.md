@@ -50,13 +50,13 @@ unless the row says otherwise.
 | Skew inside a tile | 0.3 ns | 0.255 ns slow, u_tile_5 (own) | clean-2, 535441b |
 | Skew inside the top | 0.2 ns | 0.180 ns slow (own) | clean-2, 535441b |
 | Top mean against the tiles' mean | within 0.2 ns | +0.156 ns slow, +0.068 ns fast (own) | clean-2, 535441b |
-| Hold buffers | under 8% of cell area | tile 2.69%, top 2.43% (own) | clean-2, 535441b |
+| Hold buffers | under 8% of cell area | tile 2.69%, top 2.43% (own, ECO'd tile) | clean-2 checks rerun, 83230fe |
 | Static IR drop per level (3% shared) | 1.5% | tile 0.091%, top 0.092% (sign-off) | clean-2, 535441b |
 | DRC and LVS | clean | clean at both levels (sign-off) | clean-2, 535441b |
 | Die area, tile (outline at RTL freeze) | at most 543,250 um2 | 543,240 um2, 616.80 x 880.74 um (sign-off) | clean-2, 535441b |
 | Die area, top (outline at RTL freeze) | at most 6,405,200 um2 | 6,405,148 um2, 7,149.72 x 895.86 um (sign-off) | clean-2, 535441b |
 | Power, workload at 117.5 MHz | none | top 77.9 mW with six tiles of 8.61 mW (sign-off, typical) | clean-2, 535441b |
-| Placed cells, whole block | about 111,000 (estimate) | 151,126 (6 x 22,293 + 17,368) (own) | clean-2, 535441b |
+| Placed cells, whole block | about 111,000 (estimate) | 151,126 (6 x 22,293 + 17,368) (own, ECO'd tile) | clean-2 checks rerun, 83230fe |
 | Mutants, top, all modules | 26 of 30 | 24 of 30 (sign-off; open, see below) | clean-2, 535441b |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN | clean-2, 535441b |
 
