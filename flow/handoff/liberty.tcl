@@ -4,8 +4,9 @@
 # ==============================================================================
 # Run as: openroad -no_splash -exit flow/handoff/liberty.tcl, with
 # HANDOFF_LIBS, HANDOFF_ODB, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_MODE,
-# HANDOFF_LIBRARY and HANDOFF_OUT in the environment. HANDOFF_SDC is the
-# stand-alone SDC of that mode and corner.
+# HANDOFF_LIBRARY, HANDOFF_STDCELL_LIB and HANDOFF_OUT in the environment.
+# HANDOFF_SDC is the stand-alone SDC of that mode and corner, and
+# HANDOFF_STDCELL_LIB the standard-cell library of that corner.
 
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
@@ -57,6 +58,127 @@ set model [read $channel]
 close $channel
 file delete $written
 
+# ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+
+# write_timing_model lists the supply ports as plain inputs. They are written
+# as pg_pin groups instead, at the voltage that the corner's standard-cell
+# library gives the supply in a voltage_map, else at its nom_voltage.
+set supplies {}
+foreach type {POWER GROUND} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] eq $type} {
+            dict set supplies [$bterm getName] $type
+        }
+    }
+}
+if {![dict size $supplies]} {
+    error "liberty.tcl: $design has no supply port"
+}
+
+set channel [open $::env(HANDOFF_STDCELL_LIB) r]
+set cells [read $channel]
+close $channel
+if {![regexp {\mnom_voltage\s*:\s*([0-9.]+)} $cells -> nominal]} {
+    error "liberty.tcl: no nom_voltage in $::env(HANDOFF_STDCELL_LIB)"
+}
+set voltages {}
+dict for {name type} $supplies {
+    set volts [expr {$type eq "POWER" ? $nominal : 0}]
+    regexp "\\mvoltage_map\\s*\\(\\s*$name\\s*,\\s*(\[0-9.\]+)" $cells -> volts
+    dict set voltages $name [format %.2f $volts]
+}
+
+# Line ranges of the supply pin groups and of any arc related to a supply.
+# The writer puts every brace on a line of its own.
+set lines [split $model \n]
+set stack {}
+set dropped {}
+set directions {}
+set nominal_line -1
+set first_pin -1
+set found {}
+set index 0
+foreach line $lines {
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{\s*$} $line -> kind name]} {
+        if {[lindex $stack end 0] eq "cell" && $first_pin < 0} {
+            set first_pin $index
+        }
+        lappend stack [list $kind $name $index {}]
+    } elseif {[regexp {^\s*\}\s*$} $line]} {
+        lassign [lindex $stack end] kind name start arcs
+        set stack [lrange $stack 0 end-1]
+        if {$kind in {pin bus bundle} && [dict exists $supplies $name]} {
+            lappend dropped $start $index
+            lappend found $name
+        }
+        if {$kind eq "timing" && 1 in [lmap pin $arcs { dict exists $supplies $pin }]} {
+            lappend dropped $start $index
+        }
+    } elseif {[string match {*[\{\}]*} $line]} {
+        error "liberty.tcl: line [expr {$index + 1}] of the model opens and closes groups: $line"
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]*)} $line -> pins]} {
+        lset stack end 3 [concat [lindex $stack end 3] $pins]
+    } elseif {[regexp {^\s*direction\s*:} $line] && [lindex $stack end 0] eq "pin"} {
+        dict set directions $index 1
+    } elseif {[regexp {^\s*nom_voltage\s*:} $line] && [lindex $stack end 0] eq "library"} {
+        set nominal_line $index
+    }
+    incr index
+}
+foreach name [dict keys $supplies] {
+    if {$name ni $found} {
+        error "liberty.tcl: write_timing_model wrote no pin group of $name"
+    }
+}
+if {$nominal_line < 0 || $first_pin < 0} {
+    error "liberty.tcl: no nom_voltage or no pin in the model"
+}
+
+# Related supplies only where one power and one ground leave no choice
+set powers [dict keys [dict filter $supplies value POWER]]
+set grounds [dict keys [dict filter $supplies value GROUND]]
+set bias {}
+if {[llength $powers] == 1 && [llength $grounds] == 1} {
+    set bias [list related_power_pin $powers related_ground_pin $grounds]
+}
+
+set skip [lrepeat [llength $lines] 0]
+foreach {start end} $dropped {
+    for {set index $start} {$index <= $end} {incr index} {
+        lset skip $index 1
+    }
+}
+set edited {}
+set index 0
+foreach line $lines {
+    regexp {^\s*} $line indent
+    if {$index == $first_pin} {
+        dict for {name type} $supplies {
+            lappend edited "${indent}pg_pin ($name) \{"
+            lappend edited "$indent  voltage_name : $name;"
+            lappend edited "$indent  pg_type : [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}];"
+            lappend edited "$indent\}"
+        }
+    }
+    if {![lindex $skip $index]} {
+        lappend edited $line
+    }
+    if {$index == $nominal_line} {
+        dict for {name volts} $voltages {
+            lappend edited "${indent}voltage_map ($name, $volts);"
+        }
+    }
+    if {[dict exists $directions $index] && ![lindex $skip $index]} {
+        foreach {attribute name} $bias {
+            lappend edited "$indent$attribute : $name;"
+        }
+    }
+    incr index
+}
+set model [join $edited \n]
+
 set channel [open $::env(HANDOFF_OUT) w]
 puts $channel "/* [file tail $::env(HANDOFF_OUT)]: $design timing model, generated by"
 puts $channel "   flow/handoff/liberty.tcl with write_timing_model from the final database,"
@@ -64,7 +186,7 @@ puts $channel "   [file tail $::env(HANDOFF_SPEF)] and [file tail $::env(HANDOFF
 if {[llength $freed]} {
     puts $channel "   driving cells and without the case analysis on"
     set words [lmap object $freed { string cat $object , }]
-    lset words end "[lindex $freed end]. Do not edit. */"
+    lset words end "[lindex $freed end]."
     set line "  "
     foreach word $words {
         if {[string length "$line $word"] > 76} {
@@ -75,8 +197,10 @@ if {[llength $freed]} {
     }
     puts $channel $line
 } else {
-    puts $channel "   driving cells. Do not edit. */"
+    puts $channel "   driving cells."
 }
+set pg_pins [lmap {name volts} $voltages { string cat "$name $volts V" }]
+puts $channel "   Supplies as pg_pin groups: [join $pg_pins {, }]. Do not edit. */"
 puts -nonewline $channel $model
 close $channel
 puts "liberty.tcl: $::env(HANDOFF_OUT)"
