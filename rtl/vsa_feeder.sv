@@ -421,10 +421,17 @@ module vsa_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      buffer_count[fill_buffer] <= fill_count + 11'(write_count);
-    end
+  logic count_clk;
+
+  vsa_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (commit),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    buffer_count[fill_buffer] <= fill_count + 11'(write_count);
   end
 
   // ==========================================================================
@@ -559,10 +566,27 @@ module vsa_feeder
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (write_pair && (fill_buffer == buffer[0])) begin
-        sram_addr[buffer]  <= fill_count[9:1];
-        sram_wdata[buffer] <= {1'b0, write_high[5], 1'b0, write_high[4:0], 1'b0, write_low[5], 1'b0, write_low[4:0]};
+        sram_addr[buffer] <= fill_count[9:1];
       end else if (fetch_now && (issue_buffer == buffer[0])) begin
         sram_addr[buffer] <= fetch_residue[9:1];
+      end
+    end
+  end
+
+  // Write data of both buffers; each keeps its own write condition
+  logic wdata_clk;
+
+  vsa_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write_pair),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (fill_buffer == buffer[0]) begin
+        sram_wdata[buffer] <= {1'b0, write_high[5], 1'b0, write_high[4:0], 1'b0, write_low[5], 1'b0, write_low[4:0]};
       end
     end
   end

@@ -8,6 +8,7 @@ module vsa_fold
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Slot tags from the feeder, aligned with the slot at its output
   input  logic             slot_valid,
@@ -105,6 +106,15 @@ module vsa_fold
 
   logic [31:0] sram_rdata [2][2];
 
+  // A bank's read data changes only after a read, so its capture register is
+  // clocked only in the cycle after one. No reset, so that a read just before
+  // a core reset is still captured.
+  logic [1:0] read_done;
+
+  always_ff @(posedge clk) begin
+    read_done <= read_enable;
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar half = 0; half < 2; half++) begin : g_half
       vsa_sram_dp512x32 u_sram (
@@ -119,7 +129,16 @@ module vsa_fold
     end
 
     // Capture at the macro pins
-    always_ff @(posedge clk) begin
+    logic capture_clk;
+
+    vsa_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (read_done[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       read_data[bank] <= {sram_rdata[bank][1], sram_rdata[bank][0]};
     end
   end

@@ -26,7 +26,8 @@ module vsa_loader
   output logic [PAR_BITS-1:0] par_data,
   output logic [INDEX_W-1:0]  par_index,
   output logic                par_load,
-  output logic                par_active
+  output logic                par_active,
+  output logic                par_changed
 );
 
   localparam int NUM_SRAMS = 4;
@@ -150,11 +151,34 @@ module vsa_loader
 
   always_ff @(posedge clk) begin
     if (commit_active) begin
-      sram_addr  <= commit_position;
-      sram_wdata <= commit_word[{commit_count, 6'b000000} +: 64];
+      sram_addr <= commit_position;
     end else if (read_now && position_active) begin
       sram_addr <= position_now[8:0];
     end
+  end
+
+  // Write data
+  logic wdata_clk;
+
+  vsa_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (commit_active),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= commit_word[{commit_count, 6'b000000} +: 64];
+  end
+
+  // The read data changes only after a read, so the capture registers are
+  // clocked only in the cycle after one. These flags have no reset, so that
+  // a read just before a core reset is still captured.
+  logic read_done;
+
+  always_ff @(posedge clk) begin
+    read_done   <= (sram_enable != '0) && !sram_write;
+    par_changed <= read_done;
   end
 
   for (genvar bank = 0; bank < NUM_SRAMS; bank++) begin : g_bank
@@ -168,9 +192,22 @@ module vsa_loader
     );
 
     // Capture at the macro pins
-    always_ff @(posedge clk) begin
-      capture[bank] <= sram_rdata[bank];
+    logic capture_clk;
+
+    vsa_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (read_done),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    logic [63:0] captured;
+
+    always_ff @(posedge capture_clk) begin
+      captured <= sram_rdata[bank];
     end
+
+    assign capture[bank] = captured;
   end
 
   // ==========================================================================

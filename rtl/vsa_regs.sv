@@ -20,6 +20,7 @@ module vsa_regs
   // Core
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Settings
   output logic [9:0]  model_len,
@@ -114,15 +115,31 @@ module vsa_regs
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (transfer_start) begin
-      hold_write <= write_q;
-      hold_addr  <= addr_q;
-      hold_wdata <= wdata_q;
-    end
-    if (req_level && ack_sync) begin
-      reg_rdata <= rdata_hold;
-    end
+  logic hold_clk;
+  logic rdata_clk;
+
+  vsa_clock_gate u_hold_gate (
+    .clk       (reg_clk),
+    .enable    (transfer_start),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  vsa_clock_gate u_rdata_gate (
+    .clk       (reg_clk),
+    .enable    (req_level && ack_sync),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_write <= write_q;
+    hold_addr  <= addr_q;
+    hold_wdata <= wdata_q;
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= rdata_hold;
   end
 
   // ==========================================================================
@@ -255,16 +272,25 @@ module vsa_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers that load only in the access cycle. The gate opens on perform
+  // alone and each register keeps its own condition, so that no holding
+  // register of the port side reaches a clock gate.
+  logic access_clk;
+
+  vsa_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (perform),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      model_len   <= 10'd0;
-      threshold   <= score_t'(16'd0);
-      param_addr  <= 12'd0;
-      refused     <= 1'b0;
-      overflow    <= 1'b0;
-      param_write <= 1'b0;
+      model_len  <= 10'd0;
+      threshold  <= score_t'(16'd0);
+      param_addr <= 12'd0;
+      refused    <= 1'b0;
     end else begin
-      param_write <= write_param;
       if (write_model_len) begin
         model_len <= hold_wdata[9:0];
       end
@@ -285,6 +311,15 @@ module vsa_regs
       end else if (write_status && hold_wdata[1]) begin
         refused <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow    <= 1'b0;
+      param_write <= 1'b0;
+    end else begin
+      param_write <= write_param;
       if (overflow_set) begin
         overflow <= 1'b1;
       end else if (write_status && hold_wdata[2]) begin
@@ -293,7 +328,7 @@ module vsa_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (write_param) begin
       param_word     <= param_addr[2:0];
       param_position <= param_addr[11:3];
@@ -317,8 +352,8 @@ module vsa_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (perform && !hold_write) begin
+  always_ff @(posedge access_clk) begin
+    if (!hold_write) begin
       rdata_hold <= read_value;
     end
   end

@@ -79,35 +79,47 @@ module vsa_score
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= in_valid && in_last;
+    end
+  end
+
+  // Sequence registers, clocked by valid returns of the last fold
+  logic sequence_clk;
+
+  vsa_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       open           <= 1'b0;
-      end_pending    <= 1'b0;
       offset         <= 10'd0;
       sequence_index <= 10'd0;
     end else begin
-      end_pending <= in_valid && in_last;
-      if (in_valid) begin
-        open   <= !in_last;
-        offset <= in_last ? 10'd0 : offset + 10'd1;
-        if (in_start) begin
-          sequence_index <= open ? sequence_index + 10'd1 : 10'd0;
-        end
+      open   <= !in_last;
+      offset <= in_last ? 10'd0 : offset + 10'd1;
+      if (in_start) begin
+        sequence_index <= open ? sequence_index + 10'd1 : 10'd0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (in_start) begin
-        best   <= in_score;
-        first  <= offset;
-        length <= 11'd1;
-        peak   <= offset;
-      end else begin
-        length <= length + 11'd1;
-        if (in_score > best) begin
-          best <= in_score;
-          peak <= offset;
-        end
+  always_ff @(posedge sequence_clk) begin
+    if (in_start) begin
+      best   <= in_score;
+      first  <= offset;
+      length <= 11'd1;
+      peak   <= offset;
+    end else begin
+      length <= length + 11'd1;
+      if (in_score > best) begin
+        best <= in_score;
+        peak <= offset;
       end
     end
   end
@@ -134,7 +146,27 @@ module vsa_score
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The record's sources change only at a valid return or a batch end, and
+  // a reset clears some of them, so the flag is cleared by reset.
+  logic record_current;
+  logic record_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_current <= 1'b0;
+    end else begin
+      record_current <= !(in_valid || end_pending);
+    end
+  end
+
+  vsa_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (!record_current),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     closed_record <= {batch_number, peak, length, first, sequence_index, best};
   end
 
@@ -177,7 +209,17 @@ module vsa_score
   // ready would repeat a record or break the hold rule. It is read only in
   // clocked blocks, because Verilator does not re-evaluate a continuous
   // assignment after a write from a class method of a testbench.
-  always_ff @(posedge clk) begin
+  // The gate opens while the FIFO holds a record; the load condition stays.
+  logic output_clk;
+
+  vsa_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (fifo_count != 5'd0),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if ((!hit_valid || hit_ready) && (fifo_count != 5'd0)) begin
       hit_data <= fifo[read_pointer];
     end
@@ -217,17 +259,43 @@ module vsa_score
     if (!rst_n) begin
       credit_return <= 2'd0;
       batch_scored  <= 1'b0;
-      batch_total   <= 32'd0;
-      hit_total     <= 32'd0;
     end else begin
       credit_return <= 2'(closed_valid && !is_hit) + 2'(transfer);
       batch_scored  <= closed_valid && closed_end;
-      if (closed_valid && closed_end) begin
-        batch_total <= batch_total + 32'd1;
-      end
-      if (transfer) begin
-        hit_total <= hit_total + 32'd1;
-      end
+    end
+  end
+
+  // Totals
+  logic batch_total_clk;
+  logic hit_total_clk;
+
+  vsa_clock_gate u_batch_total_gate (
+    .clk       (clk),
+    .enable    (closed_valid && closed_end),
+    .scan_en   (scan_en),
+    .gated_clk (batch_total_clk)
+  );
+
+  vsa_clock_gate u_hit_total_gate (
+    .clk       (clk),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (hit_total_clk)
+  );
+
+  always_ff @(posedge batch_total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_total <= 32'd0;
+    end else begin
+      batch_total <= batch_total + 32'd1;
+    end
+  end
+
+  always_ff @(posedge hit_total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_total <= 32'd0;
+    end else begin
+      hit_total <= hit_total + 32'd1;
     end
   end
 

@@ -115,6 +115,7 @@ module vsa_top
   logic [INDEX_W-1:0]  par_index;
   logic                par_load;
   logic                par_active;
+  logic                par_changed;
   logic                ret_last;
   logic                ret_final;
 
@@ -130,6 +131,7 @@ module vsa_top
     .reg_rdata      (reg_rdata),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .model_len      (model_len),
     .threshold      (threshold),
     .stream_hold    (stream_hold),
@@ -189,7 +191,8 @@ module vsa_top
     .par_data        (par_data),
     .par_index       (par_index),
     .par_load        (par_load),
-    .par_active      (par_active)
+    .par_active      (par_active),
+    .par_changed     (par_changed)
   );
 
   logic             boundary_ret_valid;
@@ -199,6 +202,7 @@ module vsa_top
   vsa_fold u_fold (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .slot_valid (slot_valid),
     .slot_last  (slot_last),
     .slot_final (slot_final),
@@ -299,11 +303,24 @@ module vsa_top
     boundary_code       <= slot_code;
     boundary_first_fold <= slot_first_fold;
     boundary_bank       <= slot_bank;
-    boundary_par_data   <= par_data;
     boundary_par_index  <= par_index;
     boundary_par_active <= par_active;
     boundary_ret_start  <= ret_start_west[0];
     boundary_ret_data   <= ret_data_west[0];
+  end
+
+  // Broadcast data, clocked only after the loader's capture has changed
+  logic boundary_par_clk;
+
+  vsa_clock_gate u_boundary_par_gate (
+    .clk       (clk),
+    .enable    (par_changed),
+    .scan_en   (scan_en),
+    .gated_clk (boundary_par_clk)
+  );
+
+  always_ff @(posedge boundary_par_clk) begin
+    boundary_par_data <= par_data;
   end
 
   // Position zero is impossible in the first fold
