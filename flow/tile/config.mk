@@ -86,16 +86,23 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/place_check.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The library's fanout limit of 8 binds the leaves of the tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 50
-export CTS_BUF_DISTANCE       = 100
-
-# The builder takes the largest buffer of the list for root and leaves. With
-# sg13g2_buf_8 the registers' arrivals spread 0.33 ns at the slow corner, over
-# the tile's 0.3 ns share of the skew; sg13g2_buf_16 gives 0.26 ns for about
-# 13,000 um2 more cell area.
-export CTS_BUF_LIST           = sg13g2_buf_8 sg13g2_buf_16
+# The library's fanout limit of 8 binds the leaves of the tree too. The
+# builder is given the arguments whole, so that each level of the tree gets
+# its own buffer: sg13g2_buf_4 drives a leaf of up to eight clock pins within
+# 150 um, and sg13g2_buf_8 the trunk and branches. With sg13g2_buf_16 on
+# every level the tree drew 4.6 mW of the tile's 8.6 mW (release 1.1). The
+# dummy loads that balanced the branches are left out, since the branch
+# delays are balanced with buffers.
+export CTS_ARGS = -sink_clustering_enable \
+                  -sink_clustering_size         8 \
+                  -sink_clustering_max_diameter 150 \
+                  -distance_between_buffers     150 \
+                  -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+                  -root_buf                     sg13g2_buf_8 \
+                  -tree_buf                     sg13g2_buf_8 \
+                  -sink_clustering_buffer       sg13g2_buf_4 \
+                  -dont_use_dummy_load \
+                  -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/ties.tcl
 
 set block [ord::get_db_block]
 
@@ -25,5 +26,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# One tie cell for up to 8 nearby pins
+share_ties
 
 estimate_parasitics -placement

@@ -226,6 +226,10 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list                 $::env(CTS_BUF_LIST) \
+    -root_buf                 $::env(CTS_ROOT_BUFFER) \
+    -tree_buf                 $::env(CTS_TREE_BUFFER) \
+    -sink_clustering_buffer   $::env(CTS_LEAF_BUFFER) \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -clk_nets                 [join $tree_nets " "]]
 

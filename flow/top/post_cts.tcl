@@ -281,7 +281,9 @@ proc leaf_means {} {
 # tree beside further buffers, up to 0.15 ns ahead of the rest at the slow
 # corner, against the top's share of 0.2 ns of skew. The registers of each
 # leaf net more than 80 ps ahead of the median leaf move behind buffers of
-# their own, so the rest of the tree below that net keeps its timing.
+# their own, so the rest of the tree below that net keeps its timing. A
+# sg13g2_buf_4 leaf more than 80 ps behind the median, one that drives its
+# registers over a long net, becomes a sg13g2_buf_8.
 set leaf_pads 0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -291,8 +293,16 @@ lassign [leaf_means] leaves means
 set ranked [lsort -real [lmap {leaf corners} $leaves {dict get $corners slow}]]
 set target [lindex $ranked [expr {[llength $ranked] / 2}]]
 set split 0
+set widened 0
+set wide_master [[ord::get_db] findMaster sg13g2_buf_8]
 dict for {leaf corners} $leaves {
     set offset [expr {$target - [dict get $corners slow]}]
+    set driver [$block findInst $leaf]
+    if {$offset < -0.08e-9 && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+        $driver swapMaster $wide_master
+        incr widened
+        continue
+    }
     if {$offset < 0.08e-9} continue
     set registers [dict get $corners pins]
     set net [[lindex $registers 0] getNet]
@@ -315,7 +325,7 @@ dict for {leaf corners} $leaves {
     incr split
 }
 estimate_parasitics -placement
-utl::info FLW 925 "clock: registers of $split leaf nets more than 80 ps before the median [ns $target] ns moved behind $leaf_pads buffers"
+utl::info FLW 925 "clock: registers of $split leaf nets more than 80 ps before the median [ns $target] ns moved behind $leaf_pads buffers, $widened leaves more than 80 ps after it widened to sg13g2_buf_8"
 
 # ------------------------------------------------------------------------------
 # Top latency balance
