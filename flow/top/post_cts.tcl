@@ -15,6 +15,58 @@ proc inst_centre {inst} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# Where a small branch's levels lie closer than one wire segment, the tree
+# builder drives all of them from one buffer: 16 leaf buffers on the root of
+# u_loader.u_wdata_gate's branch (run top-t1), over the fanout limit of 8.
+# Such a net's loads are split west to east behind buffers of their own.
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads [list [[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set loads [lsort -integer -index {0 0} $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups > 8} {
+        error "clock: [$net getName] drives [llength $loads] pins"
+    }
+    set master [[$driver getInst] getMaster]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set buffer [odb::dbInst_create $block $master clk_split_$split_buffers]
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block clk_split_${split_buffers}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach entry $members {
+            lassign [lindex $entry 0] x y
+            incr sum_x $x
+            incr sum_y $y
+            [lindex $entry 1] disconnect
+            [lindex $entry 1] connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 927 "clock: $split_buffers buffers split clock nets over a fanout of 8"
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
@@ -192,62 +244,66 @@ proc gate_means {} {
 }
 
 # A gated branch is the tree builder's own, hung at a leaf of the top tree
-# and not balanced against it. Each gate whose registers arrive early gets
-# buffers ahead of its clock pin; a late one moves up the top tree, one
-# buffer stage at a time, and is then padded.
-set gate_master [[ord::get_db] findMaster sg13g2_buf_2]
-set gate_pads 0
+# like a register, so its registers arrive later than the ungated ones by
+# the gate and the branch below it. Moving a late gate up the top tree
+# overloads the nets near the root once there are many gates (44 in run
+# top-t1), so every group is instead delayed to the latest group's mean:
+# the ungated registers by buffers ahead of their tree's root, each gate by
+# buffers ahead of its clock pin. Aiming at the median group instead leaves
+# the late groups 0.3 ns apart from the rest. The target is fixed in the
+# first round, so that a group padded past it does not move it.
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set gate_pads  0
 set stage_guess 0.09e-9
+
+set top_root_net [[[$block findInst clk_top_root] findITerm X] getNet]
+set register_net [$block findNet [$top_root_net getName]_regs]
+if {$register_net eq "NULL"} {
+    error "clock: no register tree below [$top_root_net getName]"
+}
+set register_root [clock_driver $register_net]
+
+# Buffers ahead of an input pin, beside its instance
+proc pad_input {input count} {
+    upvar pad_master pad_master gate_pads gate_pads block block
+    set box [[$input getInst] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set pad [odb::dbInst_create $block $pad_master clk_gate_pad_$gate_pads]
+        [$pad findITerm A] connect [$input getNet]
+        set net [odb::dbNet_create $block clk_gate_pad_${gate_pads}_out]
+        $net setSigType CLOCK
+        [$pad findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        $pad setLocation [expr {[$box xMin] - ($index % 6) * 3000}] [expr {[$box yMin] + ($index / 6 + 1) * 3780}]
+        $pad setPlacementStatus PLACED
+        incr gate_pads
+    }
+}
+
+set target ""
 for {set round 1} {$round <= 4} {incr round} {
     set means [gate_means]
-    set target [dict get $means "" slow]
-    set moved 0
+    if {$target eq ""} {
+        set ranked [lsort -real -index 1 [lmap {gate corners} $means {list $gate [dict get $corners slow]}]]
+        lassign [lindex $ranked end] latest target
+        utl::info FLW 928 "clock: group means before padding, [join [lmap entry $ranked {format {%s %s} [expr {[lindex $entry 0] eq {} ? {ungated} : [lindex $entry 0]}] [ns [lindex $entry 1]]}] {, }]"
+    }
     set padded 0
     dict for {gate corners} $means {
-        if {$gate eq ""} continue
         set offset [expr {$target - [dict get $corners slow]}]
-        if {abs($offset) < 0.04e-9} continue
-        set inst [$block findInst $gate]
-        set clock_pin [$inst findITerm CLK]
-
-        if {$offset < 0} {
-            set here [pin_arrival $clock_pin slow]
-            set net [$clock_pin getNet]
-            while {1} {
-                set driver [clock_driver $net]
-                if {$driver eq "NULL"} break
-                set above [$driver getInst]
-                set input [$above findITerm A]
-                if {$input eq "NULL" || [$above getName] eq "clk_top_root"} break
-                set net [$input getNet]
-                if {[llength [$net getITerms]] >= 8} continue
-                if {$here - [pin_arrival $input slow] >= -$offset - $stage_guess / 2} break
-            }
-            $clock_pin disconnect
-            $clock_pin connect $net
-            incr moved
-            continue
-        }
-
+        if {$offset < 0.04e-9} continue
         set count [expr {max(1, round($offset / $stage_guess))}]
-        set box [$inst getBBox]
-        for {set index 0} {$index < $count} {incr index} {
-            set pad [odb::dbInst_create $block $gate_master clk_gate_pad_$gate_pads]
-            [$pad findITerm A] connect [$clock_pin getNet]
-            set net [odb::dbNet_create $block clk_gate_pad_${gate_pads}_out]
-            $net setSigType CLOCK
-            [$pad findITerm X] connect $net
-            $clock_pin disconnect
-            $clock_pin connect $net
-            $pad setLocation [expr {[$box xMin] - ($index % 6) * 3000}] [expr {[$box yMin] + ($index / 6 + 1) * 3780}]
-            $pad setPlacementStatus PLACED
-            incr gate_pads
-            incr padded
+        if {$gate eq ""} {
+            pad_input [[$register_root getInst] findITerm A] $count
+        } else {
+            pad_input [[$block findInst $gate] findITerm CLK] $count
         }
+        incr padded $count
     }
     estimate_parasitics -placement
-    utl::info FLW 924 "clock: gate round $round, $padded pad buffers added, $moved gates moved up"
-    if {!$moved && !$padded} break
+    utl::info FLW 924 "clock: gate round $round, $padded pad buffers added toward [ns $target] ns"
+    if {!$padded} break
 }
 
 # ------------------------------------------------------------------------------
@@ -283,7 +339,8 @@ proc leaf_means {} {
 # leaf net more than 80 ps ahead of the median leaf move behind buffers of
 # their own, so the rest of the tree below that net keeps its timing. A
 # sg13g2_buf_4 leaf more than 80 ps behind the median, one that drives its
-# registers over a long net, becomes a sg13g2_buf_8.
+# registers over a long net, becomes a sg13g2_buf_8, and a sg13g2_buf_8 leaf
+# a sg13g2_buf_16.
 set leaf_pads 0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -294,12 +351,13 @@ set ranked [lsort -real [lmap {leaf corners} $leaves {dict get $corners slow}]]
 set target [lindex $ranked [expr {[llength $ranked] / 2}]]
 set split 0
 set widened 0
-set wide_master [[ord::get_db] findMaster sg13g2_buf_8]
+set wider [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 dict for {leaf corners} $leaves {
     set offset [expr {$target - [dict get $corners slow]}]
     set driver [$block findInst $leaf]
-    if {$offset < -0.08e-9 && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
-        $driver swapMaster $wide_master
+    set master [[$driver getMaster] getName]
+    if {$offset < -0.08e-9 && [dict exists $wider $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $wider $master]]
         incr widened
         continue
     }
@@ -325,7 +383,7 @@ dict for {leaf corners} $leaves {
     incr split
 }
 estimate_parasitics -placement
-utl::info FLW 925 "clock: registers of $split leaf nets more than 80 ps before the median [ns $target] ns moved behind $leaf_pads buffers, $widened leaves more than 80 ps after it widened to sg13g2_buf_8"
+utl::info FLW 925 "clock: registers of $split leaf nets more than 80 ps before the median [ns $target] ns moved behind $leaf_pads buffers, $widened leaves more than 80 ps after it widened"
 
 # ------------------------------------------------------------------------------
 # Top latency balance
