@@ -70,8 +70,8 @@ utl::info FLW 927 "clock: $split_buffers buffers split clock nets over a fanout 
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer beside the leaf buffer nearest to it, driven from
-# the same net, so the SRAM is clocked with the registers at its pins.
+# Each SRAM gets a sg13g2_buf_8 beside the leaf buffer nearest to it, driven
+# from the same net, so the SRAM is clocked with the registers at its pins.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_*clk_top_root_out* [$inst getName]]} continue
@@ -116,7 +116,7 @@ foreach entry [lsort -unique [lmap pin $::clock_sram_pins {lindex $pin 0}]] {
         error "clock: no leaf buffer with room for $entry"
     }
 
-    set master [$best getMaster]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
     set buffer [odb::dbInst_create $block $master clk_sram_$count]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block clk_sram_${count}_out]
@@ -125,9 +125,12 @@ foreach entry [lsort -unique [lmap pin $::clock_sram_pins {lindex $pin 0}]] {
     foreach pin $pins {
         [$sram findITerm $pin] connect $net
     }
-    # Beside the pin edge, inside the channel
-    set y [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? $pin_y + 6000 : $pin_y - 6000 - [$master getHeight]}]
-    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    # Beside the leaf buffer, so that the long wire to the SRAM hangs on this
+    # buffer's output. Placed beside the SRAM pin, it loaded the leaf's parent
+    # net with up to 500 um of wire, and the leaves beside it arrived up to
+    # 0.25 ns late (run top-t9).
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x [expr {$leaf_y + [$master getHeight]}]
     $buffer setPlacementStatus PLACED
     utl::info FLW 921 "clock: $entry ([join $pins {, }]) beside [$best getName], [format %.0f [expr {$best_distance / 1000.0}]] um away"
     incr count
@@ -263,10 +266,12 @@ if {$register_net eq "NULL"} {
 }
 set register_root [clock_driver $register_net]
 
-# Buffers ahead of an input pin, beside its instance
+# Buffers ahead of an input pin, beside its instance; returns them, the one
+# nearest the pin last
 proc pad_input {input count} {
     upvar pad_master pad_master gate_pads gate_pads block block
     set box [[$input getInst] getBBox]
+    set added {}
     for {set index 0} {$index < $count} {incr index} {
         set pad [odb::dbInst_create $block $pad_master clk_gate_pad_$gate_pads]
         [$pad findITerm A] connect [$input getNet]
@@ -277,34 +282,77 @@ proc pad_input {input count} {
         $input connect $net
         $pad setLocation [expr {[$box xMin] - ($index % 6) * 3000}] [expr {[$box yMin] + ($index / 6 + 1) * 3780}]
         $pad setPlacementStatus PLACED
+        lappend added $pad
         incr gate_pads
     }
+    return $added
 }
 
+# Removes the pad nearest the input pin
+proc unpad_input {input pad} {
+    set net [$input getNet]
+    $input disconnect
+    $input connect [[$pad findITerm A] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+}
+
+proc group_input {gate} {
+    upvar block block register_root register_root
+    if {$gate eq ""} {
+        return [[$register_root getInst] findITerm A]
+    }
+    return [[$block findInst $gate] findITerm CLK]
+}
+
+# The first round pads by a guessed stage delay. Later rounds take the
+# stage delay that the first round's pads gave, add pads to a group still
+# early and take them off a group that went past the target.
 set target ""
+set stage  $stage_guess
+set group_pads [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set means [gate_means]
     if {$target eq ""} {
         set ranked [lsort -real -index 1 [lmap {gate corners} $means {list $gate [dict get $corners slow]}]]
         lassign [lindex $ranked end] latest target
         utl::info FLW 928 "clock: group means before padding, [join [lmap entry $ranked {format {%s %s} [expr {[lindex $entry 0] eq {} ? {ungated} : [lindex $entry 0]}] [ns [lindex $entry 1]]}] {, }]"
+    } elseif {$round == 2} {
+        set shifts {}
+        dict for {gate pads} $group_pads {
+            lappend shifts [expr {([dict get $means $gate slow] - [dict get $before $gate slow]) / [llength $pads]}]
+        }
+        if {[llength $shifts]} {
+            set stage [mean $shifts]
+        }
     }
-    set padded 0
+    set before $means
+    set added   0
+    set removed 0
     dict for {gate corners} $means {
         set offset [expr {$target - [dict get $corners slow]}]
-        if {$offset < 0.04e-9} continue
-        set count [expr {max(1, round($offset / $stage_guess))}]
-        if {$gate eq ""} {
-            pad_input [[$register_root getInst] findITerm A] $count
-        } else {
-            pad_input [[$block findInst $gate] findITerm CLK] $count
+        set input  [group_input $gate]
+        set pads   [expr {[dict exists $group_pads $gate] ? [dict get $group_pads $gate] : {}}]
+        if {$offset >= 0.04e-9} {
+            set count [expr {max(1, round($offset / $stage))}]
+            dict set group_pads $gate [concat $pads [pad_input $input $count]]
+            incr added $count
+        } elseif {$offset <= -0.04e-9 && [llength $pads]} {
+            set count [expr {min([llength $pads], max(1, round(-$offset / $stage)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                unpad_input $input [lindex $pads end]
+                set pads [lrange $pads 0 end-1]
+            }
+            dict set group_pads $gate $pads
+            incr removed $count
         }
-        incr padded $count
     }
     estimate_parasitics -placement
-    utl::info FLW 924 "clock: gate round $round, $padded pad buffers added toward [ns $target] ns"
-    if {!$padded} break
+    utl::info FLW 924 "clock: gate round $round, $added pad buffers added and $removed removed toward [ns $target] ns, [format %.0f [expr {$stage * 1e12}]] ps a stage"
+    if {!$added && !$removed} break
 }
+set ranked [lsort -real -index 1 [lmap {gate corners} [gate_means] {list $gate [dict get $corners slow]}]]
+utl::info FLW 929 "clock: group means after padding, [join [lmap entry $ranked {format {%s %s} [expr {[lindex $entry 0] eq {} ? {ungated} : [lindex $entry 0]}] [ns [lindex $entry 1]]}] {, }]"
 
 # ------------------------------------------------------------------------------
 # Leaf buffers
