@@ -151,8 +151,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export CAP_MARGIN             = 20
 export SLEW_MARGIN            = 20
 # Run top-r7 repaired hold with 0.05 ns of margin and still missed by
-# 0.031 ns at three SRAM data inputs on the extracted layout
-export HOLD_SLACK_MARGIN      = 0.10
+# 0.031 ns at three SRAM data inputs on the extracted layout. With 0.10 ns,
+# run top-t2 read +0.001 ns at sign-off, behind the gate pads of the feeder.
+export HOLD_SLACK_MARGIN      = 0.13
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -207,11 +207,6 @@ proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc pin_arrival {iterm corner} {
-    set at [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
-    return [dict get $at clk $corner]
-}
-
 # {gate {corner mean}} of the registers below each clock gate, and of the
 # ungated registers under the empty name
 proc gate_means {} {
@@ -307,7 +302,11 @@ proc group_input {gate} {
 
 # The first round pads by a guessed stage delay. Later rounds take the
 # stage delay that the first round's pads gave, add pads to a group still
-# early and take them off a group that went past the target.
+# early and take them off a group that went past the target. Each round is
+# legalized before it is measured: legalization spreads a gate's pads in a
+# full area, and at sign-off run top-t2's pads took 0.107 to 0.133 ns a
+# stage against the 0.097 ns measured on their unlegalized places, which
+# left the hit FIFO 0.3 ns late.
 set target ""
 set stage  $stage_guess
 set group_pads [dict create]
@@ -347,6 +346,7 @@ for {set round 1} {$round <= 4} {incr round} {
             incr removed $count
         }
     }
+    detailed_placement
     estimate_parasitics -placement
     utl::info FLW 924 "clock: gate round $round, $added pad buffers added and $removed removed toward [ns $target] ns, [format %.0f [expr {$stage * 1e12}]] ps a stage"
     if {!$added && !$removed} break
