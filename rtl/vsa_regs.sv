@@ -274,12 +274,15 @@ module vsa_regs
 
   // Registers that load only in the access cycle. The gate opens on perform
   // alone and each register keeps its own condition, so that no holding
-  // register of the port side reaches a clock gate.
+  // register of the port side reaches a clock gate. It also opens in reset,
+  // as every gate in front of registers with an asynchronous reset does: a
+  // simulation that starts inside reset applies the reset only at a clock
+  // edge.
   logic access_clk;
 
   vsa_clock_gate u_access_gate (
     .clk       (clk),
-    .enable    (perform),
+    .enable    (perform || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (access_clk)
   );

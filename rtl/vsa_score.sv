@@ -85,12 +85,13 @@ module vsa_score
     end
   end
 
-  // Sequence registers, clocked by valid returns of the last fold
+  // Sequence registers, clocked by valid returns of the last fold. The gate
+  // also opens in reset (see vsa_regs).
   logic sequence_clk;
 
   vsa_clock_gate u_sequence_gate (
     .clk       (clk),
-    .enable    (in_valid),
+    .enable    (in_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sequence_clk)
   );
@@ -271,14 +272,14 @@ module vsa_score
 
   vsa_clock_gate u_batch_total_gate (
     .clk       (clk),
-    .enable    (closed_valid && closed_end),
+    .enable    ((closed_valid && closed_end) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (batch_total_clk)
   );
 
   vsa_clock_gate u_hit_total_gate (
     .clk       (clk),
-    .enable    (transfer),
+    .enable    (transfer || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (hit_total_clk)
   );
