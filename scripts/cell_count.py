@@ -1,6 +1,6 @@
 # ==============================================================================
 # cell_count.py
-# Placed cells of each level against the estimate
+# Placed cells of each level against the limit
 # ==============================================================================
 # Run as: openroad -python -exit scripts/cell_count.py TILE_ODB TOP_ODB
 import os
@@ -9,6 +9,7 @@ import sys
 import odb
 
 ESTIMATE = 111000
+LIMIT = 135000
 TILES = 6
 
 
@@ -64,4 +65,7 @@ print(f"cells vsa_top:  {top_cells} placed cells ({top_buffers} buffers, inverte
       f"{top_diodes} antenna diodes, {top_macros} macros")
 print(f"cells whole block: {total} placed cells ({TILES} x {tile_cells} + {top_cells}), "
       f"{100.0 * total / ESTIMATE:.0f}% of the estimate of about {ESTIMATE}")
+if total > LIMIT:
+    fail(f"{total} placed cells over both levels, over the limit of {LIMIT}")
+print(f"PASS cell_count {total} placed cells, at most {LIMIT}")
 sys.exit(0)

@@ -130,7 +130,7 @@ check-cells:
 	@mkdir -p $(CHECK_WORK)/cells; status=0; \
 	$(OPENROAD_CHECK) -python -exit scripts/cell_count.py $(TILE_ODB) $(TOP_ODB) \
 	  >$(CHECK_WORK)/cells/cells.log 2>&1 || status=1; \
-	grep -E '^(cells|FAIL)' $(CHECK_WORK)/cells/cells.log || \
+	grep -E '^(cells|PASS|FAIL)' $(CHECK_WORK)/cells/cells.log || \
 	  { echo "FAIL cell_count: no figures, see $(CHECK_WORK)/cells/cells.log"; status=1; }; \
 	exit $$status
 
