@@ -71,8 +71,9 @@ set_timing_derate -late  1.05 -net_delay
 # Port groups
 # ------------------------------------------------------------------------------
 
+set code_in [get_ports {res_code_in[*]}]
 set east_in [get_ports {
-    res_valid_in res_start_in res_code_in[*]
+    res_valid_in res_start_in
     m_in[*] i_in[*] d_in[*] r_in[*]
     par_data_in[*] par_index_in[*] par_load_in par_active_in
 }]
@@ -114,7 +115,7 @@ set output_min 0.0
 set clocked_in  [concat $east_in $west_in $scan_in]
 set clocked_out [concat $east_out $west_out $scan_out]
 if {$mode ne "merged"} {
-    lappend clocked_in  {*}$test_in
+    lappend clocked_in  {*}$code_in {*}$test_in
     lappend clocked_out {*}$test_out
 }
 
@@ -122,6 +123,15 @@ set_input_delay  {*}$outside -max $input_max  $clocked_in
 set_input_delay  {*}$outside -min $input_min  $clocked_in
 set_output_delay {*}$outside -max $output_max $clocked_out
 set_output_delay {*}$outside -min $output_min $clocked_out
+
+# The flow times the residue code 0.4 ns later than its budget. Sign-off's
+# slow extraction read the paths from res_code_in to the first PE's emission
+# registers up to 0.33 ns below the flow's own figure (run tile-r15), and no
+# other path of the tile within 0.5 ns of zero.
+if {$mode eq "merged"} {
+    set_input_delay {*}$outside -max [expr {$input_max + 0.4}] $code_in
+    set_input_delay {*}$outside -min $input_min $code_in
+}
 
 # In merged mode the test controls switch and take the test ports' budget,
 # 30% of the period each way; their feedthroughs then fit the period.

@@ -107,13 +107,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
 
 # Sign-off reads hold at the fast corner about 0.03 ns below the margin that
-# the flow repairs to. Setup is repaired 0.3 ns past zero after the tree and
-# at global route. Sign-off read the path from res_code_in[0] to a PE's
-# emission register 0.33 ns below the flow's own figure (run tile-r15): its
-# o21ai_1 drives a 470 um net, whose delay grows steeply with the 12% more
-# capacitance of sign-off's slow extraction.
+# the flow repairs to. Setup is repaired 0.1 ns past zero after the tree and
+# at global route, because the antenna diodes added after the repair at
+# global route cost about that much. A margin of 0.3 ns cost 344 cells and
+# was needed by one family of paths only, which the constraints now time
+# later in the flow (run tile-r16).
 export HOLD_SLACK_MARGIN      = 0.06
-export SETUP_SLACK_MARGIN     = 0.3
+export SETUP_SLACK_MARGIN     = 0.1
 
 # ------------------------------------------------------------------------------
 # Routing
