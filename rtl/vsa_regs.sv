@@ -277,7 +277,8 @@ module vsa_regs
   // register of the port side reaches a clock gate. It also opens in reset,
   // as every gate in front of registers with an asynchronous reset does: a
   // simulation that starts inside reset applies the reset only at a clock
-  // edge.
+  // edge. A read in flight over a core reset must return the value from
+  // before it, so the read data keeps perform in its own condition.
   logic access_clk;
 
   vsa_clock_gate u_access_gate (
@@ -356,7 +357,7 @@ module vsa_regs
   end
 
   always_ff @(posedge access_clk) begin
-    if (!hold_write) begin
+    if (perform && !hold_write) begin
       rdata_hold <= read_value;
     end
   end

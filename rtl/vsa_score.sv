@@ -86,7 +86,8 @@ module vsa_score
   end
 
   // Sequence registers, clocked by valid returns of the last fold. The gate
-  // also opens in reset (see vsa_regs).
+  // also opens in reset (see vsa_regs), so the registers without a reset
+  // keep their own load condition.
   logic sequence_clk;
 
   vsa_clock_gate u_sequence_gate (
@@ -111,16 +112,18 @@ module vsa_score
   end
 
   always_ff @(posedge sequence_clk) begin
-    if (in_start) begin
-      best   <= in_score;
-      first  <= offset;
-      length <= 11'd1;
-      peak   <= offset;
-    end else begin
-      length <= length + 11'd1;
-      if (in_score > best) begin
-        best <= in_score;
-        peak <= offset;
+    if (in_valid) begin
+      if (in_start) begin
+        best   <= in_score;
+        first  <= offset;
+        length <= 11'd1;
+        peak   <= offset;
+      end else begin
+        length <= length + 11'd1;
+        if (in_score > best) begin
+          best <= in_score;
+          peak <= offset;
+        end
       end
     end
   end
