@@ -23,10 +23,11 @@ balance and the hand-off views; the RTL and the tile are those of release
 run clean-3, one ``make signoff`` from a clean checkout of commit 87b2483,
 whose top is run top-r12's layout byte for byte and whose tile is run
 tile-r11's; own figures marked top-r12 were read on that same layout.
-Sections 8 and 9 give those of the hand-off runs named there. The other
-sections still give
-release 1.0's figures from run top-r10 (commit fd59dbb), each named in its
-table. Each figure stands in a table with its source. Sign-off figures are
+Sections 8 and 9 give those of the hand-off runs named there. Section 4.2
+gives the power of the main branch's level runs tile-r17 and top-r17
+(commit 4e8f119), which carry the clock and power changes towards release
+1.2. The other sections still give release 1.0's figures from run top-r10
+(commit fd59dbb), each named in its table. Each figure stands in a table with its source. Sign-off figures are
 read by the ``signoff`` command on the extracted layout. Own figures come
 from the project's checks on the sign-off netlists and extraction. Layout
 figures are read from the run's final database or GDS. An estimate is a
@@ -250,18 +251,18 @@ scoring at 117.5 MHz with ``reg_clk`` at 50 MHz in mode func, at the typical
 corner (1.20 V, 25 C). The activity comes from a run without cell delays, so
 glitch power is left out. Each tile counts with the figure of its own
 sign-off run. The following table gives the power and the current on each
-rail.
+rail for the main branch (level runs tile-r17 and top-r17 at 4e8f119); the
+figures of release 1.1 are in the VSA Specification, section 10.4.
 
 ==============================  ==========  ======================  =============================
 Item                            Power       Current at 1.20 V       Source
 ==============================  ==========  ======================  =============================
-One instance                    77.59 mW    64.7 mA                 clean-3, sign-off
-Six tiles, 8.611 mW each        51.67 mW    43.1 mA                 tile-r11, sign-off
-Ten SRAMs (macros less tiles)   2.56 mW     2.1 mA                  clean-3, sign-off
-Clock network of the top        13.38 mW    11.1 mA                 clean-3, sign-off
-Registers of the top            9.40 mW     7.8 mA                  clean-3, sign-off
-Logic of the top                0.59 mW     0.5 mA                  clean-3, sign-off
-Two instances                   155.2 mW    129.3 mA                estimate from clean-3
+One instance                    47.10 mW    39.2 mA                 top-r17, sign-off
+Six tiles, 5.657 mW each        33.94 mW    28.3 mA                 tile-r17, sign-off
+Ten SRAMs                       2.57 mW     2.1 mA                  top-r17, sign-off
+Clock network of the top        5.17 mW     4.3 mA                  top-r17, sign-off
+Registers of the top            4.71 mW     3.9 mA                  top-r17, sign-off
+Logic of the top                0.71 mW     0.6 mA                  top-r17, sign-off
 ==============================  ==========  ======================  =============================
 
 4.3 Static IR drop
@@ -578,6 +579,14 @@ LEVEL is ``vsa_tile`` or ``vsa_top`` and CORNER is ``slow``, ``typ`` or
 ``fast``. Each Liberty file is written in a session of its own, because with
 several corners loaded the fast view would get the slow delays. The top's
 sessions read only the tile's view of the same corner and mode.
+
+Each Liberty view gives VDD and VSS as supply pins, ``pg_pin`` groups of
+type ``primary_power`` and ``primary_ground``, with a ``voltage_map`` at the
+corner's supply (1.08 V slow, 1.20 V typ, 1.32 V fast, from the standard
+cells' ``nom_voltage``) and 0 V. Every signal pin names them as its
+``related_power_pin`` and ``related_ground_pin``. ``make views`` fails on a
+view that lists a supply pin of the level's abstract as a signal pin, or
+that lacks its ``pg_pin`` group or voltage.
 
 A pin that the constraints hold at a constant gets no arc in a timing model.
 The shift views are therefore written from the shift constraints without

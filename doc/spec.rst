@@ -522,8 +522,23 @@ top region's channel into the clock lane, with taps of equal delay to the
 six tile clock pins at the middle of each tile's south edge. The top's own
 registers are delayed to the same latency with buffers, not delay cells,
 because buffer delay tracks the trunk across corners. Trunk nets use double
-width and spacing. The insertion delay and skew limits are shared out as
-the following table gives. Each skew figure holds at every corner.
+width and spacing.
+
+Below the trunk and the taps, each level's trees are sized for their loads.
+A leaf buffer is a ``sg13g2_buf_4`` driving up to eight clock pins, the
+library's fanout limit, and the branches and the root of each tree are
+``sg13g2_buf_8``. The trees carry no dummy loads. A flip-flop that the tree
+builder leaves alone in a cluster hangs directly on a branch buffer, a leaf
+stage (about 0.2 ns at the slow corner) ahead of the rest, so after the tree
+is built every flip-flop group more than 60 ps (tile) or 80 ps (top) ahead
+of the median gets a buffer stage of its own, and a leaf more than that
+behind it gets the next larger buffer. At the top, each clock gate's branch
+is built on its own and arrives later than the ungated registers by the
+gate and the branch. Every gated group and the ungated tree are therefore
+delayed to the latest group's mean by ``sg13g2_buf_2`` stages ahead of the
+gate or of the ungated tree's root. The insertion delay and skew limits are
+shared out as the following table gives. Each skew figure holds at every
+corner.
 
 ================================================  ===================  ===========================================
 Figure                                            Limit                Share
@@ -555,6 +570,50 @@ parameter SRAMs share their address and data nets, which keeps that padding
 near 2% of the top's cell area. These figures are estimates from the kit's
 Liberty models of the SRAMs. The BIST inputs are tied inactive and A_DLY and
 B_DLY are tied to 1.
+
+8.6 Clock gating
+----------------
+
+A register group that holds its value in most cycles of the workload is
+clocked through a ``vsa_clock_gate`` whose enable is the group's load
+condition. The gate opens in exactly the cycles in which the registers took
+a new value before gating, so the cycle behaviour is that of ungated
+registers with a load enable. In the tile, the state registers of each PE
+are gated by the slot's valid bit and the parameter registers by their load
+strobe (section 3.2). The top's gates are given in the following table,
+with the share of cycles in which each opens over the workload run of the
+testbench (57,194 ``clk`` cycles, about 62% of them spent loading the model
+through the register port).
+
+=====================  ===========================================  ==========  =====  ====================================  ============
+Unit                   Registers                                    Flip-flops  Gates  Gate enable                           Open
+=====================  ===========================================  ==========  =====  ====================================  ============
+``vsa_loader``         parameter words                              224         7      write of that word                    not measured
+``vsa_loader``         read capture at the SRAM pins                224         4      read one cycle earlier                1.3%
+``vsa_loader``         SRAM write data                              64          1      commit                                1.3%
+``vsa_top``            broadcast data at the tile boundary          224         1      capture one cycle earlier             1.3%
+``vsa_top``            slot registers at the tile boundary          64          1      slot valid                            not measured
+``vsa_fold``           read data, one gate per bank                 128         2      read one cycle earlier                14.3%
+``vsa_feeder``         residue head and next registers              98          2      head free, residue accepted           not measured
+``vsa_feeder``         buffer count and SRAM write data             46          2      commit, pair write                    3.6%
+``vsa_score``          hit FIFO, one gate per entry                 1,024       16     hit written to that entry             not measured
+``vsa_score``          sequence state, record                       132         2      input valid, record open              7.2%
+``vsa_score``          hit output data                              64          1      FIFO not empty                        below 0.1%
+``vsa_score``          batch and hit totals                         64          2      batch end, hit transfer               below 0.1%
+``vsa_regs``           parameters, threshold, access registers      115         1      register access performed             2.2%
+``vsa_regs``           ``reg_clk`` holding and read data            73          2      transfer start, read return           5.2%
+=====================  ===========================================  ==========  =====  ====================================  ============
+
+The gates hold 2,544 of the top's 3,329 flip-flops. The remaining 733
+``clk`` flip-flops sample an input or advance a pipeline in most cycles,
+and 52 more are on ``reg_clk``. "Not measured" marks gates whose share of
+open cycles was not counted.
+
+The read capture in the loader and the fold relies on the SRAM's read data
+changing only after a clock edge with a read, which holds for the kit's
+SRAM models because the wrappers drive the read enable low during writes.
+The broadcast register loads the cycle after the capture changes. In mode
+shift ``scan_en`` holds every gate open (section 7).
 
 9. Floorplan
 ============
@@ -798,6 +857,35 @@ chip must feed both ends (section 10.2).
 
 The 4.0 um straps of release 1.0 passed sign-off only because it held them
 ideal along their length.
+
+10.4 Workload power
+-------------------
+
+The power target is the sign-off's figure for the testbench's workload run
+(sustained scoring at 117.5 MHz, ``reg_clk`` at 50 MHz, mode func) at the
+typical corner, for the top with its six tiles: at most 58.2 mW, 25% below
+release 1.1. The clock trees sized by level (section 8.4) and the top's
+clock gating (section 8.6) account for the saving. The following table
+gives the figures by level and group.
+
+==============================  =================  =================  ==========================
+Group                           Release 1.1        Main branch        Source of the main figure
+                                (run clean-3)
+==============================  =================  =================  ==========================
+Tile, clock network             4.78 mW            1.85 mW            tile-r17, sign-off
+Tile, sequential                2.61 mW            2.59 mW            tile-r17, sign-off
+Tile, combinational             1.23 mW            1.22 mW            tile-r17, sign-off
+Tile, total                     8.61 mW            5.66 mW            tile-r17, sign-off
+Six tiles                       51.67 mW           33.94 mW           tile-r17, sign-off
+Top, clock network              13.38 mW           5.17 mW            top-r17, sign-off
+Top, sequential                 9.40 mW            4.71 mW            top-r17, sign-off
+Top, combinational              0.59 mW            0.71 mW            top-r17, sign-off
+Ten SRAMs                       2.57 mW            2.57 mW            top-r17, sign-off
+Whole block                     77.59 mW           47.10 mW           top-r17, sign-off
+==============================  =================  =================  ==========================
+
+The straps of section 10.3 were sized for the 77.91 mW of release 1.0 and
+keep that margin.
 
 11. Tile size
 =============

@@ -33,6 +33,13 @@ top-r11   top    3540161   sign-off, part   +0.402 s  0.000     +0.034 s  0     
 top-r12   top    87b2483   sign-off, part   +0.395 s  0.000     +0.041 s  0         -      367,331 (53.5%)  top_route_3.rst
 clean-3   tile   87b2483   sign-off, PASS   +0.015 s  0.000     +0.075 s  0         0      350,847 (58.0%)  clean_build_3.rst
 clean-3   top    87b2483   sign-off, OPEN   +0.395 s  0.000     +0.041 s  0         0      367,331 (53.5%)  clean_build_3.rst
+tile-r13  tile   d2aa0c3   final report     -0.09     -0.20     -         0         -      -                power_1.rst
+tile-r15  tile   d2aa0c3   sign-off, part   -0.279 s  -0.279 s  -         0         0      -                power_1.rst
+tile-r16  tile   f44c55d   sign-off, FAIL   +0.156 s  0.000     +0.079 s  0         0      325,964          power_1.rst
+top-t1    top    d2aa0c3   sign-off, part   +0.089 s  0.000     +0.012 s  0         -      -                power_1.rst
+top-t2    top    f44c55d   sign-off, part   +0.399 s  0.000     +0.001 s  0         -      -                power_1.rst
+tile-r17  tile   4e8f119   sign-off, PASS   +0.051 s  0.000     +0.084 s  0         0      317,262 (55.2%)  power_1.rst
+top-r17   top    4e8f119   sign-off, OPEN   +0.191 s  0.000     +0.048 s  0         -      339,204 (52.3%)  power_1.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a

@@ -16,73 +16,106 @@ chip.
 ## Status
 
 The installed `signoff` command is the project's sign-off tool; only its
-SIGNOFF PASS counts as signed off. The figures below come from run clean-3,
-one `make signoff` from a clean clone with an empty build folder
-(`runs/clean_build_3.rst`), at commit 87b2483. Its top is run top-r12's
-layout byte for byte, and its tile is run tile-r11's.
+SIGNOFF PASS counts as signed off. Release 1.1 (below) is the latest
+release. The main branch carries the work towards release 1.2 (section
+"Release 1.2 work"), whose clean-checkout run is still to be made. The
+following table gives each target against release 1.1 (run clean-3, one
+`make signoff` from a clean clone at 87b2483, `runs/clean_build_3.rst`) and
+against the level runs of the main branch: tile-r17 and top-r17 at 4e8f119
+(`runs/power_1.rst`).
 
-- The tile is **signed off**: SIGNOFF PASS, 30 checks, with the outline
-  goal in; the release run (`--release`) also passes.
-- The top is **not signed off**: SIGNOFF OPEN, 30 checks passed with the outline goal in, and one item open, the mutant draw over all modules (24 of 30 caught against 26). The release run fails on that item alone.
-- Every open item stands in `signoff/pending` with its figure and reason.
+- Release 1.1: tile SIGNOFF PASS (30 checks, `--release` PASS); top SIGNOFF
+  OPEN on one item, the mutant draw over all modules (24 of 30 caught
+  against 26), `--release` FAIL on that item alone.
+- Main branch: tile SIGNOFF PASS (run tile-r17, 29 checks). The top's full
+  sign-off (run top-r17) was still running when this README was written:
+  every check that had finished passed, except the mutant draw (25 of 30
+  against 26, on its `tool:` row); routing, DRC and the gate-level
+  simulation check had not reported. Two own checks fail at the top, the
+  register skew share and the hold-buffer area (section "Open items").
 
 ## Targets and measured results
 
 "Sign-off" figures come from the `signoff` command on the extracted layout,
 "own" figures from the project's checks in `scripts/` on the sign-off
-netlists and extraction. Every figure is from run clean-3 at 87b2483
-unless the row says otherwise.
+netlists and extraction.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.1 (clean-3, 87b2483) | Main branch (4e8f119) |
 |---|---|---|---|
-| Sustained rate, 180-position model, 1,024-residue batches | at least 85% | 99.42% (sign-off bench) | clean-3, 87b2483 |
-| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.015 ns (sign-off) | clean-3, 87b2483 |
-| Hold, every corner, tile | slack >= 0 | +0.075 ns (sign-off, fast) | clean-3, 87b2483 |
-| Setup, slow corner, top | slack >= 0 | +0.395 ns (sign-off) | clean-3, 87b2483 |
-| Hold, every corner, top | slack >= 0 | +0.041 ns (sign-off, fast) | clean-3, 87b2483 |
-| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.150 ns (func slow), hold +0.018 ns (func and shift fast) (own) | clean-3, 87b2483 |
-| Tile utilization | 58% | 58.0% placed (own) | clean-3, 87b2483 |
-| Top region utilization | 53% | 53.5% placed (own) | clean-3, 87b2483 |
-| Channels between tiles | at most 20 um, crossings within 2 um of the width | 10.08 um, worst crossing 10.92 um (own) | clean-3, 87b2483 |
-| Clock insertion delay, block-wide | at most 5.1 ns | 4.842 ns slow, latest register (own) | clean-3, 87b2483 |
-| Skew over all register clock pins of both levels | 0.7 ns | 0.327 ns slow, 0.140 ns fast (own) | clean-3, 87b2483 |
-| Skew over the six tile clock taps | 0.1 ns | 0.037 ns slow (own) | clean-3, 87b2483 |
-| Skew inside a tile | 0.3 ns | 0.255 ns slow, u_tile_5 (own) | clean-3, 87b2483 |
-| Skew inside the top | 0.2 ns | 0.200 ns slow, at the limit (own) | clean-3, 87b2483 |
-| Top mean against the tiles' mean | within 0.2 ns | +0.104 ns slow, +0.032 ns fast, tiles later (own) | clean-3, 87b2483 |
-| Hold buffers | under 8% of cell area | tile 2.69%, top 2.33% (own) | clean-3, 87b2483 |
-| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.091%, top 0.400% (VDD) and 0.438% (VSS) (sign-off) | clean-3, 87b2483 |
-| Static IR drop, top fed at the west end alone | none (chip's choice) | 1.67% (VDD), 1.80% (VSS) (own, `scripts/ir_west.py`) | top-r12, 87b2483 |
-| Every shape inside the abstract's outline | both levels | tile 29 layers, top 40 layers, both abstracts inside (own, `check-outline` and `make views`) | clean-3, 87b2483 |
-| DRC and LVS | clean | clean at both levels (sign-off) | clean-3, 87b2483 |
-| Die area, tile (outline at RTL freeze) | at most 543,250 um2 | 543,240 um2, 616.80 x 880.74 um (sign-off) | clean-3, 87b2483 |
-| Die area, top (outline at RTL freeze) | at most 6,405,200 um2 | 6,405,148 um2, 7,149.72 x 895.86 um (sign-off) | clean-3, 87b2483 |
-| Power, workload at 117.5 MHz | none | top 77.59 mW with six tiles of 8.61 mW (sign-off, typical) | clean-3, 87b2483 |
-| Cells, whole block | about 111,000 (estimate, from synthesis) | 106,259 logic cells over both levels (sign-off, `all_levels_cells`); 151,119 (6 x 22,293 + 17,361) placed cells (own) | clean-3, 87b2483 |
-| Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps at both levels, 12 figures each (`make views`) | clean-3, 87b2483 |
-| Mutants, top, all modules | 26 of 30 | 24 of 30 (sign-off; open, see below) | clean-3, 87b2483 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN | clean-3, 87b2483 |
+| Sustained rate, 180-position model, 1,024-residue batches | at least 85% | 99.42% (sign-off bench) | 99.42% (sign-off bench, both levels) |
+| Workload power at 117.5 MHz, typical corner, top with six tiles | at most 58.2 mW | 77.59 mW (sign-off), tile 8.61 mW | 47.10 mW (sign-off power: the top's own cells and SRAMs 13.15 mW, six tiles of 5.657 mW) |
+| Placed cells over both levels | at most 135,000 | 151,119 (6 x 22,293 + 17,361) (own) | 134,885 (6 x 20,074 + 14,441) (own) |
+| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.015 ns (sign-off) | +0.051 ns (sign-off, tile-r17) |
+| Hold, every corner, tile | slack >= 0 | +0.075 ns (sign-off, fast) | +0.084 ns (sign-off, tile-r17) |
+| Setup, slow corner, top | slack >= 0 | +0.395 ns (sign-off) | +0.191 ns (sign-off, top-r17) |
+| Hold, every corner, top | slack >= 0 | +0.041 ns (sign-off, fast) | +0.048 ns (sign-off, fast, top-r17) |
+| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.150 ns (func slow), hold +0.018 ns (own) | setup +0.017 ns (func slow), hold +0.027 ns (func and shift fast) (own) |
+| Clock insertion delay, block-wide | at most 5.1 ns | 4.842 ns slow (own) | 4.883 ns slow (own) |
+| Skew over all register clock pins of both levels | 0.7 ns | 0.327 ns slow, 0.140 ns fast (own) | 0.464 ns slow (own) |
+| Skew over the six tile clock taps | 0.1 ns | 0.037 ns slow (own) | 0.023 ns slow (own) |
+| Skew inside a tile | 0.3 ns | 0.255 ns slow (own) | 0.193 ns slow (own) |
+| Skew inside the top | 0.2 ns | 0.200 ns slow (own) | **0.413 ns slow, over the share** (own; open) |
+| Top mean against the tiles' mean | within 0.2 ns | +0.104 ns slow, +0.032 ns fast (own) | 0.076 ns slow (own) |
+| Clock-pin slew, typical corner | at most 150 ps | pass (sign-off clocks) | pass at both levels (sign-off clocks) |
+| Hold buffers | under 8% of cell area | tile 2.69%, top 2.33% (own) | tile 2.76%, **top 9.81%, over** (own; open) |
+| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.091%, top 0.400% (VDD) and 0.438% (VSS) (sign-off) | tile 0.043%, top 0.30% (VDD) and 0.31% (VSS) (sign-off) |
+| Tile utilization (outline fixed from 58%) | 58% | 58.0% placed (own) | 55.2% placed (own) |
+| Top region utilization (outline fixed from 53%) | 53% | 53.5% placed (own) | 52.3% placed (own) |
+| Channels between tiles | at most 20 um, crossings within 2 um of the width | 10.08 um, worst crossing 10.92 um (own) | 10.08 um, worst crossing 10.92 um (own) |
+| Every shape inside the abstract's outline | both levels | pass (own, `check-outline` and `make views`) | pass, 29 and 40 layers (own, `check-outline`) |
+| DRC and LVS | clean | clean at both levels (sign-off) | LVS clean at both levels, DRC clean at the tile (sign-off); the top's DRC was still running |
+| Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off) | unchanged outlines |
+| Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | not run |
+| Mutants, top, all modules | 26 of 30 | 24 of 30 (sign-off; open) | 25 of 30 (sign-off; open, `tool:` row) |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN | tile PASS; top: every check that had finished passed but the mutant draw (open); routing, DRC and the gate-level simulation check were still running |
 
-The logic-cell figure is the sign-off command's count of cells without
-buffers and ties over both levels, comparable with the estimate, which was
-made from synthesis. The placed count adds clock buffers, repair and hold
-buffers and scan, and leaves out fill, decap and antenna diodes. The top's
-register skew sits at its limit: 0.200 ns against 0.2 ns, with no margin
-(`runs/top_route_3.rst`).
+The logic-cell figure of the sign-off (`all_levels_cells`, cells without
+buffers and ties) was 106,259 in release 1.1 against the estimate of about
+111,000 made from synthesis. The placed count adds clock buffers, repair and
+hold buffers, ties and scan, and leaves out fill, decap and antenna diodes.
+
+## Release 1.2 work
+
+The main branch carries the changes for release 1.2, which recovers power
+and placed cells at the same frequency, outline, function and testbench
+(`runs/power_1.rst`). Release 1.2 itself is the clean-checkout run still to
+be made; until then the figures of the main branch come from the level runs
+named in the table below.
+
+- Clock trees sized by level: `sg13g2_buf_4` leaves and `sg13g2_buf_8`
+  branches in place of `sg13g2_buf_16` on every level, no dummy loads, and a
+  leaf balance after the tree (VSA Specification, section 8.4).
+- Clock gating throughout the top: 18 more gates, 44 in all, hold 2,544 of
+  the top's 3,329 flip-flops (VSA Specification, section 8.6), with the cycle
+  behaviour unchanged.
+- Tie cells shared by up to eight nearby pins at both levels
+  (`flow/common/ties.tcl`).
+- The hand-off Liberty views give VDD and VSS as `pg_pin` supplies, and
+  `make views` fails on a view that lists them as signal pins.
 
 ## Open items
 
-The top's one open item is its mutant draw over all modules, 24 of 30
-caught against a bar of 26. Three attempts are recorded. No legal input
-exposes any of the six survivors (`runs/mutants_1.rst`). More patience
-settles none, since the sign-off's proof of each survivor stops at 20 s of
-CPU at every setting (`runs/mutants_2.rst`). Module-level proofs show
-survivor 1 equivalent and survivor 9 invisible at the loader's outputs,
-under three input rules argued from the RTL, and at every tile output
-(`make formal`, `runs/mutants_formal_1.rst`). Without those two, 24 of 28
-are caught (85.7%), so the row in `signoff/pending` is a `tool:` row. The
-four other survivors stay counted. Sign-off version 1.6d, tried again on
-release 1.1, leaves the same two survivors undecided.
+On the main branch two targets that release 1.1 met are now missed at the
+top, both caused by the clock gates' branches. The top's registers spread
+0.413 ns at the slow corner against the top's share of 0.2 ns (the
+block-wide skew holds at 0.464 ns against 0.7 ns), and the top's hold
+buffers take 9.81% of its cell area against 8%. Every gated group is
+delayed to the latest group's mean by buffer stages, and how the added hold
+cells divide between the SRAM inputs and the paths between groups is not
+yet analysed (`runs/power_1.rst`, section 3). They are the next step
+towards release 1.2, together with `make views` on the new layouts.
+
+The top's mutant draw over all modules stays open. The draw follows the
+RTL, so the clock gating drew a new sample on the main branch: 25 of 30
+caught against a bar of 26 (release 1.1: 24 of 30). The sign-off's proof
+of each survivor stops at 20 s of CPU at every patience
+(`runs/mutants_2.rst`) and leaves survivor 1, a bit of the positive-clamp
+compare, undecided; `make formal` proves a bit of that compare equivalent
+on `vsa_pe` (`runs/mutants_formal_1.rst`), though not this draw's bit.
+Without it, 25 of 29 are caught (86.2%), so the row in `signoff/pending` is
+a `tool:` row. The four other survivors are argued from the RTL to change
+no output from any legal input (`runs/mutants_1.rst` for three of them);
+none of the four is proved.
 
 The hand-off points that remain open are listed in the VSA Integration
 Notes, section 10: the GDS holds no metal fill and no density check was
