@@ -39,7 +39,7 @@ tile-r16  tile   f44c55d   sign-off, FAIL   +0.156 s  0.000     +0.079 s  0     
 top-t1    top    d2aa0c3   sign-off, part   +0.089 s  0.000     +0.012 s  0         -      -                power_1.rst
 top-t2    top    f44c55d   sign-off, part   +0.399 s  0.000     +0.001 s  0         -      -                power_1.rst
 tile-r17  tile   4e8f119   sign-off, PASS   +0.051 s  0.000     +0.084 s  0         0      317,262 (55.2%)  power_1.rst
-top-r17   top    4e8f119   sign-off, OPEN   +0.191 s  0.000     +0.048 s  0         -      339,204 (52.3%)  power_1.rst
+top-r17   top    4e8f119   sign-off, OPEN   +0.191 s  0.000     +0.048 s  0         0      339,204 (52.3%)  power_1.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a

@@ -171,11 +171,9 @@ budget, with the margin back at 0.1 ns (70b9767).
 Runs tile-r17 and top-r17 (4e8f119, built in a second checkout with six and
 eight threads) are the main branch's layouts. The tile was signed off in
 full (SIGNOFF PASS, figures recorded with ``--record``). The top's full
-sign-off followed; when this record was written every check that had
-finished passed except the mutant draw (25 of 30 against 26, its ``tool:``
-row), and routing, DRC and the gate-level simulation check had not
-reported (all 80 gate-level runs had passed). The following table compares
-them with release 1.1.
+sign-off followed: SIGNOFF OPEN, 29 checks pass, open only on the mutant
+draw (25 of 30 against 26, its ``tool:`` row), figures recorded with
+``--record``. The following table compares them with release 1.1.
 
 ==========================================  ======================  ======================  ============================
 Figure                                      Release 1.1 (clean-3)   Main (tile-r17,         Check

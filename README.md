@@ -27,11 +27,9 @@ against the level runs of the main branch: tile-r17 and top-r17 at 4e8f119
 - Release 1.1: tile SIGNOFF PASS (30 checks, `--release` PASS); top SIGNOFF
   OPEN on one item, the mutant draw over all modules (24 of 30 caught
   against 26), `--release` FAIL on that item alone.
-- Main branch: tile SIGNOFF PASS (run tile-r17, 29 checks). The top's full
-  sign-off (run top-r17) was still running when this README was written:
-  every check that had finished passed, except the mutant draw (25 of 30
-  against 26, on its `tool:` row); routing, DRC and the gate-level
-  simulation check had not reported. Two own checks fail at the top, the
+- Main branch: tile SIGNOFF PASS (run tile-r17, 29 checks); top SIGNOFF OPEN
+  (run top-r17, 29 checks pass), open only on the mutant draw (25 of 30
+  against 26, on its `tool:` row). Two own checks fail at the top, the
   register skew share and the hold-buffer area (section "Open items").
 
 ## Targets and measured results
@@ -63,11 +61,11 @@ netlists and extraction.
 | Top region utilization (outline fixed from 53%) | 53% | 53.5% placed (own) | 52.3% placed (own) |
 | Channels between tiles | at most 20 um, crossings within 2 um of the width | 10.08 um, worst crossing 10.92 um (own) | 10.08 um, worst crossing 10.92 um (own) |
 | Every shape inside the abstract's outline | both levels | pass (own, `check-outline` and `make views`) | pass, 29 and 40 layers (own, `check-outline`) |
-| DRC and LVS | clean | clean at both levels (sign-off) | LVS clean at both levels, DRC clean at the tile (sign-off); the top's DRC was still running |
+| DRC and LVS | clean | clean at both levels (sign-off) | clean at both levels (sign-off) |
 | Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off) | unchanged outlines |
 | Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | not run |
 | Mutants, top, all modules | 26 of 30 | 24 of 30 (sign-off; open) | 25 of 30 (sign-off; open, `tool:` row) |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN | tile PASS; top: every check that had finished passed but the mutant draw (open); routing, DRC and the gate-level simulation check were still running |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN | tile PASS (tile-r17); top OPEN, 29 checks pass, mutants open (top-r17) |
 
 The logic-cell figure of the sign-off (`all_levels_cells`, cells without
 buffers and ties) was 106,259 in release 1.1 against the estimate of about
