@@ -227,3 +227,22 @@ synthesis buffers beyond the flow's existing ``REMOVE_ABC_BUFFERS``.
 The layout picture of run top-r17 is ``power_1.png`` (``make -f
 flow/top/Makefile.inc top-image``): SRAM rows at the west end, six tiles to
 the east.
+
+Report excerpts of runs tile-r17 and top-r17 (``signoff run`` with
+``--record``, then ``scripts/checks.mk`` on the sign-off netlists and
+extraction)::
+
+    SIGNOFF PASS vsa_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+    SIGNOFF OPEN vsa_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+    FAIL clock_tree slow: insertion 4.883 ns (5.1), skew 0.464 (0.7), taps 0.023 (0.1), tile 0.193 in u_tile_5 (0.3),
+         top 0.413 (0.2), top to tile mean 0.076 (0.2); 17267 register clock pins; over: top skew
+    FAIL clock_tree fast: insertion 2.007 ns (5.1), skew 0.237 (0.7), taps 0.012 (0.1), tile 0.071 in u_tile_0 (0.3),
+         top 0.226 (0.2), top to tile mean 0.031 (0.2); 17267 register clock pins; over: top skew
+    PASS hold_area tile: 2.76% of cell area (8622 of 312565 um2; 528 hold<N> cells, 0 other delay cells; limit 8%)
+    FAIL hold_area top: 9.81% of cell area (33263 of 339204 um2; 2037 hold<N> cells, 0 other delay cells; limit 8%)
+    PASS flat_timing func slow: setup +0.017 ns (TNS 0.000), hold +0.218 ns; tile crossings setup +0.790, hold +0.274 ns
+    PASS flat_timing func fast: setup +3.062 ns (TNS 0.000), hold +0.027 ns; tile crossings setup +4.176, hold +0.034 ns
+    PASS cell_count 134885 placed cells, at most 135000
+
+The top's skew is over its share at the fast corner too (0.226 ns).

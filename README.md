@@ -49,10 +49,10 @@ netlists and extraction.
 | Hold, every corner, top | slack >= 0 | +0.041 ns (sign-off, fast) | +0.048 ns (sign-off, fast, top-r17) |
 | Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.150 ns (func slow), hold +0.018 ns (own) | setup +0.017 ns (func slow), hold +0.027 ns (func and shift fast) (own) |
 | Clock insertion delay, block-wide | at most 5.1 ns | 4.842 ns slow (own) | 4.883 ns slow (own) |
-| Skew over all register clock pins of both levels | 0.7 ns | 0.327 ns slow, 0.140 ns fast (own) | 0.464 ns slow (own) |
+| Skew over all register clock pins of both levels | 0.7 ns | 0.327 ns slow, 0.140 ns fast (own) | 0.464 ns slow, 0.237 ns fast (own) |
 | Skew over the six tile clock taps | 0.1 ns | 0.037 ns slow (own) | 0.023 ns slow (own) |
 | Skew inside a tile | 0.3 ns | 0.255 ns slow (own) | 0.193 ns slow (own) |
-| Skew inside the top | 0.2 ns | 0.200 ns slow (own) | **0.413 ns slow, over the share** (own; open) |
+| Skew inside the top | 0.2 ns | 0.200 ns slow (own) | **0.413 ns slow, 0.226 ns fast, over the share** (own; open) |
 | Top mean against the tiles' mean | within 0.2 ns | +0.104 ns slow, +0.032 ns fast (own) | 0.076 ns slow (own) |
 | Clock-pin slew, typical corner | at most 150 ps | pass (sign-off clocks) | pass at both levels (sign-off clocks) |
 | Hold buffers | under 8% of cell area | tile 2.69%, top 2.33% (own) | tile 2.76%, **top 9.81%, over** (own; open) |
