@@ -18,8 +18,14 @@ TOP_RESULTS  = build/top/results/ihp-sg13g2/vsa_top/base
 TILE_KEYS    = build/tile/keys
 TOP_KEYS     = build/top/keys
 
-# Inputs of each level's synthesis, and of its later stages
-TILE_SOURCES = rtl flow/tile/config.mk constraints/vsa_tile.sdc
+# Inputs of each level's synthesis, and of its later stages. The tile's
+# synthesis keys on the RTL files that its config.mk lists, so that an RTL
+# change of the top alone leaves the tile's layout as it is.
+TILE_RTL     := $(shell sed -n 's|.*$$(PROJECT_ROOT)/\(rtl/[A-Za-z0-9_]*\.sv\).*|\1|p' flow/tile/config.mk)
+ifeq ($(strip $(TILE_RTL)),)
+$(error no RTL file found in the VERILOG_FILES of flow/tile/config.mk)
+endif
+TILE_SOURCES = $(TILE_RTL) flow/tile/config.mk constraints/vsa_tile.sdc
 TILE_SCRIPTS = flow/tile flow/common constraints/vsa_tile.sdc
 TOP_SOURCES  = rtl $(TOP_KEYS)/design_files.txt flow/top/config.mk flow/top/canonicalize.tcl constraints/vsa_top.sdc
 TOP_SCRIPTS  = flow/top flow/common constraints/vsa_top.sdc

@@ -545,17 +545,29 @@ Figure                                            Limit                Share
 ================================================  ===================  ===========================================
 Insertion delay, block-wide                       5.1 ns               about 2.3 ns of trunk and 1.5 ns in a tile
 Skew over all register clock pins of both levels  0.7 ns               0.1 ns over the six tile taps, 0.3 ns inside
-                                                                       a tile, 0.2 ns inside the top, top mean
-                                                                       within 0.2 ns of the tiles' mean
+                                                                       a tile, 0.45 ns inside the top, top mean
+                                                                       within 0.1 ns of the tiles' mean
 Hold buffers                                      8% of cell area at   tile inputs about 4%, SRAM inputs about 2%
                                                   each level           of the top
 ================================================  ===================  ===========================================
 
 The skew shares add up as follows. Tile registers lie within 0.05 + 0.15 =
-0.2 ns of the tiles' mean, and top registers within 0.2 + 0.1 = 0.3 ns of it
-on one side, so the block-wide spread is at most 0.5 ns, 0.2 ns inside the
-limit. The insertion delay of 3.8 ns leaves 1.3 ns. The SRAM clock pins are
-reported beside the register skew.
+0.2 ns of the tiles' mean, and top registers within 0.1 + 0.225 = 0.325 ns
+of it on one side, so the block-wide spread is at most 0.525 ns, 0.175 ns
+inside the limit. The insertion delay of 3.8 ns leaves 1.3 ns. The SRAM
+clock pins are reported beside the register skew. The block-wide limits of
+0.7 ns and 5.1 ns are checked on their own as well, over all register clock
+pins.
+
+Release 1.2 re-derived the top's two shares from the block-wide 0.7 ns.
+Until release 1.1 they were 0.2 ns inside the top and 0.2 ns between the
+means. With clock gating throughout the top, each gated branch is padded to
+the latest group's mean, and the spread of the groups around that mean
+stays: the release 1.2 layouts of run top-r17 measured 0.413 ns inside the
+top at the slow corner (0.226 ns at fast) and 0.076 ns between the means,
+with 0.464 ns block-wide. The top's share was widened to 0.45 ns and the
+share between the means narrowed to 0.1 ns, so that the sum above stays
+well inside the limit.
 
 8.5 SRAM paths and hold
 -----------------------

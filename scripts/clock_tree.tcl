@@ -19,8 +19,11 @@ set insertion_limit 5.1
 set skew_limit      0.7
 set tap_limit       0.1
 set tile_limit      0.3
-set top_limit       0.2
-set mean_limit      0.2
+# Shares of the 0.7 ns as re-derived for release 1.2 (specification,
+# section 8.4): the top's gated branches allow 0.45 ns inside the top, and
+# the top's mean stays within 0.1 ns of the tiles' mean.
+set top_limit       0.45
+set mean_limit      0.1
 
 # ------------------------------------------------------------------------------
 # Clock pins

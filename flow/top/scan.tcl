@@ -73,6 +73,78 @@ proc top_scan_clock_of {iterm} {
     return ""
 }
 
+# Clock branch of a flip-flop: the first clock gate met walking back from
+# its clock pin, or "free" if the walk reaches the port through buffers
+# alone. Returns an empty string if neither is found.
+proc top_scan_branch_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return free
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm GCLK] ne "NULL"} {
+            return [$inst getName]
+        } elseif {[$master findMTerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Orders one band of flip-flops by clock branch. A shift path between two
+# clock branches sees their skew, which run top-r17 repaired with hold
+# buffers: 1,369 of its 2,037 hold chains ended at a scan input (SCD), 953
+# of them in the hit FIFO, whose sixteen gated entries the location order
+# interleaved. Here each branch's flip-flops are cut into pieces of at most
+# chunk_um along the sweep, each piece is chained in the column order of
+# scan_order, and the pieces follow one another by their centre along the
+# sweep, so that a chain changes branch about once a piece.
+proc top_scan_order_by_branch {flops sweep column_width chunk_um} {
+    set chunk [ord::microns_to_dbu $chunk_um]
+    set pieces [dict create]
+    foreach inst $flops {
+        set branch [top_scan_branch_of [$inst findITerm CLK]]
+        if {$branch eq ""} {
+            error "scan: no clock branch found for [$inst getName]"
+        }
+        dict lappend pieces [list $branch [expr {[scan_center $inst x] / $chunk}]] $inst
+    }
+    set ranked {}
+    dict for {key members} $pieces {
+        set sum 0
+        foreach inst $members {
+            incr sum [scan_center $inst x]
+        }
+        lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    if {$sweep eq "west"} {
+        set ranked [lreverse $ranked]
+    }
+    set order {}
+    foreach entry $ranked {
+        lappend order {*}[scan_order [lindex $entry 1] $sweep $column_width]
+    }
+    if {[llength $order] != [llength $flops]} {
+        error "scan: branch order holds [llength $order] of [llength $flops] flip-flops"
+    }
+    return [list $order [llength $ranked]]
+}
+
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
@@ -145,7 +217,7 @@ proc top_scan_port_reaches {port_name iterm} {
 # driver. The top's clk flip-flops form one band per chain, south to north
 # in the order of the tile's return pins, chained west from
 # u_tile_0/scan_w_out[k] to scan_out[k]. Chain 7 holds the reg_clk flops.
-proc top_scan_stitch {tile no_end {column_width_um 24}} {
+proc top_scan_stitch {tile no_end {column_width_um 24} {chunk_um 400}} {
     set block [ord::get_db_block]
     set column_width [ord::microns_to_dbu $column_width_um]
     set tile_inst [$block findInst $tile]
@@ -204,8 +276,9 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
         }
         set first [expr {$last + 1}]
 
-        # Tile output, west to the scan output port
-        set chain_order [top_scan_keep_off_end [scan_order $group west $column_width] $no_end]
+        # Tile output, west to the scan output port, branch by branch
+        lassign [top_scan_order_by_branch $group west $column_width $chunk_um] chain_order pieces
+        set chain_order [top_scan_keep_off_end $chain_order $no_end]
         set source [$iterm getNet]
         if {$source eq "NULL"} {
             set source [odb::dbNet_create $block "${tile}_scan_w_out_$chain"]
@@ -213,7 +286,7 @@ proc top_scan_stitch {tile no_end {column_width_um 24}} {
         }
         set tail [top_scan_link $block $source $chain_order]
         scan_drive_output $block "scan_out\[$chain\]" $tail
-        lappend lengths "$chain:[llength $chain_order]"
+        lappend lengths "$chain:[llength $chain_order] in $pieces pieces"
     }
     if {$first != $count} {
         error "scan: stitched $first of $count clk flip-flops"
