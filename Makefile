@@ -173,8 +173,12 @@ signoff-tile: tile-views
 signoff-top: top-final signoff-tile
 	$(SIGNOFF) run signoff/vsa_top.toml -j $(CORES)
 
+# The own checks run one thread each and write folders of their own, so
+# CHECK_JOBS of them run side by side.
+CHECK_JOBS ?= 4
+
 own-checks: signoff-top
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j $(CHECK_JOBS) checks
 
 signoff: signoff-tile signoff-top own-checks
 
