@@ -106,6 +106,9 @@ run that covers it. Test names are runs of the top-level testbench
      - Medium
      - 0.1 ns over the taps, 0.3 ns in a tile, 0.2 ns in the top, top mean
        within 0.2 ns of the tiles'. Padding with buffers, not delay cells.
+       Release 1.2 re-derives the top's shares for its gated branches:
+       0.45 ns in the top, top mean within 0.1 ns of the tiles'
+       (VSA Specification, section 8.4).
      - ``scripts/clock_tree`` on the flat routed design at every corner
    * - R10 Top-level routes into ``u_tile_0`` break the tile's input budget
      - Fold data from a capture flip-flop 3.2 mm west of ``u_tile_0``

@@ -170,7 +170,7 @@ foreach {label value limit} [list insertion $insertion $insertion_limit skew $sk
         lappend misses $label
     }
 }
-set figures [format "%s: insertion %.3f ns (%.1f), skew %.3f (%.1f), taps %.3f (%.1f), tile %.3f in %s (%.1f), top %.3f (%.1f), top to tile mean %.3f (%.1f); %d register clock pins" \
+set figures [format "%s: insertion %.3f ns (%.1f), skew %.3f (%.1f), taps %.3f (%.1f), tile %.3f in %s (%.1f), top %.3f (%.2f), top to tile mean %.3f (%.1f); %d register clock pins" \
     $corner $insertion $insertion_limit $skew $skew_limit $tap $tap_limit $tile_skew $tile_worst $tile_limit \
     $top_skew $top_limit $mean_gap $mean_limit $registers]
 if {[llength $misses]} {
