@@ -543,6 +543,31 @@ foreach pin $::clock_sram_pins {
     set_clock_uncertainty -hold 0.15 [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
 }
 
+# A shift path between two clock branches sees the skew of their pads,
+# which the extracted layout reads later than this estimate: in run top-r18
+# repair left every endpoint 0.13 ns, and sign-off read +0.022 ns at such a
+# scan input (u_fold.read_data[24] into u_score.g_entry[0].record[14]),
+# +0.001 ns in the flat timing of both levels. A flip-flop whose scan input
+# comes from a flip-flop of another branch counts 0.10 ns more hold
+# uncertainty in repair, here and after global routing.
+source $::env(TOP_FLOW_DIR)/scan.tcl
+set crossing_flops 0
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+    foreach driver [[$scan_input getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] findMTerm SCD] eq "NULL"} continue
+        set branch [top_scan_branch_of [$inst findITerm CLK]]
+        if {$branch eq "" || $branch ne [top_scan_branch_of [$source findITerm CLK]]} {
+            set_clock_uncertainty -hold 0.15 [sta_pin [$inst findITerm CLK]]
+            incr crossing_flops
+        }
+    }
+}
+utl::info FLW 959 "clock: $crossing_flops flip-flops take their scan input from another clock branch"
+
 # An SRAM output that drives a register far away breaks the macro's 64 fF
 # load limit on the extracted layout (70.4 fF at u_loader.g_bank[1]
 # A_DOUT[45], 230 um from its register, in the sign-off of run top-r9),

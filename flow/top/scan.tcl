@@ -75,10 +75,11 @@ proc top_scan_clock_of {iterm} {
 
 # Clock branch of a flip-flop: the first clock gate met walking back from
 # its clock pin, or "free" if the walk reaches the port through buffers
-# alone. Returns an empty string if neither is found.
+# alone. Returns an empty string if neither is found. Once the tree is
+# built, the walk passes its buffers and pads too.
 proc top_scan_branch_of {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return free
         }
