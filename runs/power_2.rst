@@ -100,3 +100,49 @@ Placed cells over both levels               134,885         133,650
 
 The hold cells fell by 1,249, more than the 1,000 expected, and the top's
 hold-buffer share is back under the 8% limit.
+
+The sign-off's timing, layout and logic groups on top-r18 (``signoff run
+--only timing,layout,logic``, tile of tile-r17) passed all 20 checks that
+they hold: setup +0.029 ns (func slow, ``hit_ready`` into
+``u_score.hit_data[14]``), hold +0.022 ns (fast, the scan input of
+``u_score.g_entry[0].record[14]`` from ``u_fold.read_data[24]``), power
+47.18 mW. The own checks on its sign-off netlists and extraction:
+
+::
+
+    PASS clock_tree slow: insertion 4.954 ns (5.1), skew 0.420 (0.7), taps 0.023 (0.1), tile 0.193 in u_tile_2 (0.3),
+         top 0.420 (0.45), top to tile mean 0.036 (0.1); 17267 register clock pins
+    PASS clock_tree fast: insertion 2.065 ns (5.1), skew 0.267 (0.7), taps 0.012 (0.1), tile 0.071 in u_tile_1 (0.3),
+         top 0.267 (0.45), top to tile mean 0.017 (0.1); 17267 register clock pins
+    FAIL flat_timing func slow: setup -0.111 ns (TNS -0.271), hold +0.243 ns; tile crossings setup +0.743, hold +0.345 ns
+    PASS flat_timing func fast: setup +2.996 ns (TNS 0.000), hold +0.001 ns; tile crossings setup +4.081, hold +0.053 ns
+    PASS flat_timing shift slow: setup +22.779 ns (TNS 0.000), hold +0.243 ns; tile crossings setup +23.747, hold +0.345 ns
+    PASS flat_timing shift fast: setup +25.886 ns (TNS 0.000), hold +0.001 ns; tile crossings setup +26.124, hold +0.053 ns
+    PASS scan_shift tile: 14 chains of 165-166 flip-flops (2323 in all) shift 3235 bits intact in 396 cycles
+
+(The clock check's log printed the top's share rounded to one place as
+0.5; it prints two places since 536b3e6.)
+
+4. Second change: setup margin and hold uncertainty at branch crossings
+=======================================================================
+
+Two findings of top-r18 led to two more changes, both in the flow's repair
+after the tree.
+
+- Flat setup. The flat timing of both levels missed setup by 0.111 ns at
+  ``hit_ready`` into ``u_score.hit_data[45]``, which the level's sign-off
+  read at +0.029 ns. The same path read +0.017 ns flat and +0.191 ns at
+  sign-off in top-r17. The flat reading is 0.14 to 0.17 ns below the
+  sign-off's on this port path, and the sign-off's about 0.06 ns below the
+  repair's estimate after the tree. The top's repair now aims 0.25 ns above
+  zero in setup (``SETUP_SLACK_MARGIN``, 536b3e6); before, it had no margin.
+- Hold at branch crossings. Repair left every endpoint at least 0.13 ns, yet
+  sign-off read +0.022 ns and the flat timing +0.001 ns at scan inputs fed
+  from another clock branch. A flip-flop whose scan input comes from a
+  flip-flop of another branch now counts 0.15 ns of hold uncertainty in
+  repair instead of the SDC's 0.05 ns (05d7b59): 389 flip-flops on the tree
+  of this placement.
+
+Expected (written while run top-r19 was in its tree step): the flat setup at ``hit_ready`` near +0.05 ns,
+the worst hold at a branch crossing near +0.1 ns at sign-off, and up to
+about 400 more hold cells (hold buffers still under 6%).

@@ -154,12 +154,6 @@ export SLEW_MARGIN            = 20
 # 0.031 ns at three SRAM data inputs on the extracted layout. With 0.10 ns,
 # run top-t2 read +0.001 ns at sign-off, behind the gate pads of the feeder.
 export HOLD_SLACK_MARGIN      = 0.13
-# The flat timing of both levels reads the top's port paths later than the
-# level's sign-off does (hit_ready into u_score.hit_data: +0.017 ns flat
-# against +0.191 ns at sign-off in run top-r17, -0.111 against +0.029 in
-# top-r18), and the sign-off reads them about 0.06 ns later than repair
-# after the tree. Repair aims 0.25 ns above zero.
-export SETUP_SLACK_MARGIN     = 0.25
 
 # ------------------------------------------------------------------------------
 # Routing

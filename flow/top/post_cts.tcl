@@ -568,6 +568,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 959 "clock: $crossing_flops flip-flops take their scan input from another clock branch"
 
+# hit_ready reaches a few registers clocked late (hit_valid, transfer) by a
+# short path, and the hit data registers, clocked early, by a long one.
+# After global routing, repair put a delay cell of about 1 ns at the port
+# for the short paths (run top-r19), which the long paths could not afford:
+# the flow read +0.112 ns on its own extraction, sign-off -0.139 ns and the
+# flat timing of both levels about 0.14 ns less again. The registers that
+# hit_ready reaches count 0.5 ns more setup uncertainty in repair, so that
+# a hold delay is set only where those paths keep their slack.
+set hit_ready_registers 0
+foreach endpoint [get_fanout -from [get_ports hit_ready] -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $endpoint]]/CLK"]
+    if {[llength $clock_pin]} {
+        set_clock_uncertainty -setup 0.75 $clock_pin
+        incr hit_ready_registers
+    }
+}
+if {!$hit_ready_registers} {
+    error "post_cts: hit_ready reaches no register"
+}
+utl::info FLW 960 "clock: $hit_ready_registers registers behind hit_ready count 0.5 ns more setup uncertainty"
+
 # An SRAM output that drives a register far away breaks the macro's 64 fF
 # load limit on the extracted layout (70.4 fF at u_loader.g_bank[1]
 # A_DOUT[45], 230 um from its register, in the sign-off of run top-r9),
