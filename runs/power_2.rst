@@ -126,16 +126,14 @@ they hold: setup +0.029 ns (func slow, ``hit_ready`` into
 4. Second change: setup margin and hold uncertainty at branch crossings
 =======================================================================
 
-Two findings of top-r18 led to two more changes, both in the flow's repair
-after the tree.
+Two findings of top-r18 led to two changes, both in the flow's repair after
+the tree.
 
 - Flat setup. The flat timing of both levels missed setup by 0.111 ns at
   ``hit_ready`` into ``u_score.hit_data[45]``, which the level's sign-off
   read at +0.029 ns. The same path read +0.017 ns flat and +0.191 ns at
-  sign-off in top-r17. The flat reading is 0.14 to 0.17 ns below the
-  sign-off's on this port path, and the sign-off's about 0.06 ns below the
-  repair's estimate after the tree. The top's repair now aims 0.25 ns above
-  zero in setup (``SETUP_SLACK_MARGIN``, 536b3e6); before, it had no margin.
+  sign-off in top-r17. The top's repair was set to aim 0.25 ns above zero
+  in setup (``SETUP_SLACK_MARGIN``, 536b3e6); before, it had no margin.
 - Hold at branch crossings. Repair left every endpoint at least 0.13 ns, yet
   sign-off read +0.022 ns and the flat timing +0.001 ns at scan inputs fed
   from another clock branch. A flip-flop whose scan input comes from a
@@ -143,6 +141,87 @@ after the tree.
   repair instead of the SDC's 0.05 ns (05d7b59): 389 flip-flops on the tree
   of this placement.
 
-Expected (written while run top-r19 was in its tree step): the flat setup at ``hit_ready`` near +0.05 ns,
-the worst hold at a branch crossing near +0.1 ns at sign-off, and up to
-about 400 more hold cells (hold buffers still under 6%).
+Expected (written while run top-r19 was in its tree step): the flat setup
+at ``hit_ready`` near +0.05 ns, the worst hold at a branch crossing near
++0.1 ns at sign-off, and up to about 400 more hold cells.
+
+Run top-r19 (05d7b59, from the placement of top-r18, eight threads) had
+1,049 hold cells (5.30% of the top's cell area) and 133,911 placed cells
+over both levels. The sign-off's timing, layout and logic groups failed
+on setup alone: -0.139 ns at ``hit_ready`` into ``u_score.hit_data[15]``
+(func slow), with hold +0.040 ns (an SRAM data input at fast) and power
+47.18 mW. The path shows the cause::
+
+    8.087  input external delay, hit_ready
+    9.150  hold13850/X   sg13g2_dlygate4sd3_1   0.991 ns
+    9.431  input4995/X   sg13g2_buf_1
+   10.199  _05460_/Y     sg13g2_nand2_1         74 fF
+   11.850  _08682_/Y     sg13g2_a21oi_1         122 fF, 413 um to its load
+   12.310  u_score.hit_data[15]/D
+
+The delay cell at the port was put there by hold repair after global
+routing, for the short paths from ``hit_ready`` to ``u_score.hit_valid``
+and ``u_score.transfer`` (hold +0.451 ns at fast on the flow's extraction
+with the cell). After the tree the path had 1.391 ns of slack on the
+placement estimate and no delay cell; the flow's own extraction of the
+final layout read +0.112 ns, the sign-off -0.139 ns. Run top-r18 had the
+same delay cell (1.014 ns) at the port, which explains its flat miss too.
+The 0.25 ns margin did not protect the path, since the repair after global
+routing still saw 0.39 ns with the cell, and it held hold repair back at
+other endpoints.
+
+5. Third change: setup uncertainty behind hit_ready
+===================================================
+
+The setup margin is withdrawn. The 75 registers that ``hit_ready`` reaches
+count 0.5 ns more setup uncertainty in the flow's repair (0.75 ns against
+the SDC's 0.25 ns; 722034a), so that hold repair sets a delay only where
+those paths keep their slack. The sign-off's SDC is unchanged.
+
+Expected (written when run top-r20 started): no delay cell at
+``hit_ready``; setup at ``hit_ready`` into the hit data near +0.8 ns at
+sign-off; hold from ``hit_ready`` to ``u_score.hit_valid`` near +0.09 ns at
+the fast corner (the 0.451 ns above less the cell's 0.354 ns); other
+figures as in top-r19.
+
+Run top-r20 (722034a, from the placement of top-r18, eight threads) put
+no delay cell at the port: hold repair after the tree put a
+``sg13g2_dlygate4sd3_1`` after the port buffer instead (``hold13841``),
+still ahead of the hit data paths, and after global routing it could not
+bring one endpoint (``u_score.g_entry[14].record[17]``) above 0.092 ns of
+its 0.13 ns margin (RSZ-0064). The sign-off's timing, layout and logic
+groups passed all 20 checks: setup +0.387 ns (func slow, ``hit_ready``
+into ``u_score.hit_data[15]``), hold +0.058 ns (fast, an SRAM data input of
+the fold buffer), power 47.18 mW. The own checks on its sign-off netlists
+and extraction all passed::
+
+    PASS hold_area top: 5.28% of cell area (17081 of 323241 um2; 1046 hold<N> cells, 0 other delay cells; limit 8%)
+    PASS cell_count 133908 placed cells, at most 135000
+    PASS clock_tree slow: insertion 4.926 ns (5.1), skew 0.382 (0.7), taps 0.023 (0.1), tile 0.193 in u_tile_5 (0.3),
+         top 0.382 (0.45), top to tile mean 0.025 (0.1); 17267 register clock pins
+    PASS clock_tree fast: insertion 2.064 ns (5.1), skew 0.261 (0.7), taps 0.012 (0.1), tile 0.071 in u_tile_3 (0.3),
+         top 0.261 (0.45), top to tile mean 0.012 (0.1); 17267 register clock pins
+    PASS flat_timing func slow: setup +0.268 ns (TNS 0.000), hold +0.232 ns; tile crossings setup +0.680, hold +0.336 ns
+    PASS flat_timing func fast: setup +3.130 ns (TNS 0.000), hold +0.046 ns; tile crossings setup +4.115, hold +0.050 ns
+    PASS flat_timing shift slow: setup +23.158 ns (TNS 0.000), hold +0.232 ns; tile crossings setup +23.839, hold +0.336 ns
+    PASS flat_timing shift fast: setup +26.020 ns (TNS 0.000), hold +0.046 ns; tile crossings setup +26.158, hold +0.050 ns
+    PASS scan_shift top: 8 chains of 125-2450 flip-flops (17267 in all) shift 22453 bits intact in 4964 cycles
+
+Against the expectation: setup at ``hit_ready`` came out at +0.387 ns, not
++0.8 ns, since a smaller delay cell still sits ahead of the hit data; the
+flat hold is +0.046 ns at fast. The sign-off figures of top-r20 were
+recorded in ``runs/signoff.csv`` (``signoff run --only
+timing,layout,logic --record``), and run clean-4 rebuilt this commit from a
+clean checkout (``clean_build_4.rst``).
+
+6. What remains
+===============
+
+- The top's register spread, 0.382 ns at slow, is inside the re-derived
+  share of 0.45 ns but over the share of 0.2 ns that release 1.1 met; no
+  layout change was made for it.
+- The delay cell behind ``hit_ready`` still serves the short paths of all
+  loads; its place follows from the repair's choice, not from a rule of the
+  flow.
+- Hold at the fast corner is +0.058 ns at sign-off and +0.046 ns flat, thin
+  against the flow's 0.13 ns margin.
