@@ -40,6 +40,9 @@ top-t1    top    d2aa0c3   sign-off, part   +0.089 s  0.000     +0.012 s  0     
 top-t2    top    f44c55d   sign-off, part   +0.399 s  0.000     +0.001 s  0         -      -                power_1.rst
 tile-r17  tile   4e8f119   sign-off, PASS   +0.051 s  0.000     +0.084 s  0         0      317,262 (55.2%)  power_1.rst
 top-r17   top    4e8f119   sign-off, OPEN   +0.191 s  0.000     +0.048 s  0         0      339,204 (52.3%)  power_1.rst
+top-r18   top    f05a6de   sign-off, part   +0.029 s  0.000     +0.022 s  0         -      319,028          power_2.rst
+top-r19   top    05d7b59   sign-off, part   -0.139 s  -         +0.040 s  0         -      323,290          power_2.rst
+top-r20   top    722034a   sign-off, part   +0.387 s  0.000     +0.058 s  0         -      323,241          power_2.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a

@@ -214,6 +214,10 @@ recorded in ``runs/signoff.csv`` (``signoff run --only
 timing,layout,logic --record``), and run clean-4 rebuilt this commit from a
 clean checkout (``clean_build_4.rst``).
 
+The layout picture of run top-r20 is ``power_2.png`` (``make -f
+flow/top/Makefile.inc top-image`` on top-r20's final database): SRAM rows at
+the west end, six tiles to the east.
+
 6. What remains
 ===============
 
