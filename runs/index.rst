@@ -43,6 +43,7 @@ top-r17   top    4e8f119   sign-off, OPEN   +0.191 s  0.000     +0.048 s  0     
 top-r18   top    f05a6de   sign-off, part   +0.029 s  0.000     +0.022 s  0         -      319,028          power_2.rst
 top-r19   top    05d7b59   sign-off, part   -0.139 s  -         +0.040 s  0         -      323,290          power_2.rst
 top-r20   top    722034a   sign-off, part   +0.387 s  0.000     +0.058 s  0         -      323,241          power_2.rst
+tile-t1   tile   941a03d   sign-off, part   -0.310 s  -2.734 s  +0.084 s  0         -      -                power_3.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -51,7 +52,8 @@ command on the extracted layout; ``f`` the flow's extraction, one corner a
 session, at the worst SRAM input (the flow adds 0.10 ns of hold uncertainty
 there, which this figure leaves out). Rows top-p1 to top-r7 use an early
 abstract or an earlier view of the tile, so figures that cross into a tile
-are estimates.
+are estimates. Run tile-t1 is commit 941a03d with ``power_3_trial.diff``
+applied, a trial that was not adopted.
 
 Other records
 =============
@@ -70,6 +72,7 @@ handoff-1      Hand-off views of tile-r11 and top-r10 in plain OpenSTA          
 clean-1        Clean-clone rebuild of both levels at fd59dbb                          clean_build_1.rst
 clean-2        Clean-clone make signoff at 535441b                                    clean_build_2.rst
 clean-3        Clean-clone make signoff and make views at 87b2483 (release 1.1)       clean_build_3.rst
+clean-4        Clean-clone make signoff and make views at 941a03d (release 1.2)       clean_build_4.rst
 outline-1      Every GDS shape inside the outline: fails on 1.0, passes on top-r11     outline_1.rst
 supply-1       The top's static drop with the supply held only at the strap ends      supply_1.rst
 handoff-2      Antenna areas, sign-off's corner parasitics and shift Liberty          handoff_2.rst

@@ -221,7 +221,7 @@ analysed in this run. Both misses stay open, with the top's register
 spread as their common cause.
 
 Not run or not checked: ``make views`` on these layouts, the
-``RECOVER_POWER`` sizing for power (item 4 of the work), and removal of
+``RECOVER_POWER`` sizing for power (tried later, in ``power_3.rst``), and removal of
 synthesis buffers beyond the flow's existing ``REMOVE_ABC_BUFFERS``.
 
 The layout picture of run top-r17 is ``power_1.png`` (``make -f
