@@ -17,21 +17,41 @@ strip between the companion engine to the north and the host interface to the
 south. Every signal pin sits on the west edge. The function is given in the
 VSA Specification and the ports and registers in the VSA Interface.
 
-Release 1.1 changes only the top's floorplan, its supply grid, its clock
-balance and the hand-off views; the RTL and the tile are those of release
-1.0. Sections 2 and 4 and the open items (section 10) give the figures of
-run clean-3, one ``make signoff`` from a clean checkout of commit 87b2483,
-whose top is run top-r12's layout byte for byte and whose tile is run
-tile-r11's; own figures marked top-r12 were read on that same layout.
-Sections 8 and 9 give those of the hand-off runs named there. Section 4.2
-gives the power of the main branch's level runs tile-r17 and top-r17
-(commit 4e8f119), which carry the clock and power changes towards release
-1.2. The other sections still give release 1.0's figures from run top-r10
-(commit fd59dbb), each named in its table. Each figure stands in a table with its source. Sign-off figures are
+Release 1.2 keeps the function, the outline, the pins and the port
+budgets of release 1.1, and recovers power and placed cells: clock trees
+sized by level, clock gating throughout the top, shared tie cells, scan
+chains ordered by clock branch at the top, and Liberty views with supply
+pins. Sections 1, 4.2, 4.3 and 5 give the figures of run clean-4, one
+``make signoff`` from a clean checkout of commit 941a03d in one
+invocation, and sections 9.3 and 10 its hand-off views and open items.
+The other sections give the figures of the runs named in their tables:
+release 1.1's run clean-3 (commit 87b2483) and its hand-off runs, or
+release 1.0's run top-r10 (commit fd59dbb). The outlines, pins, straps and
+channels are those of release 1.1.
+
+Each figure stands in a table with its source. Sign-off figures are
 read by the ``signoff`` command on the extracted layout. Own figures come
 from the project's checks on the sign-off netlists and extraction. Layout
 figures are read from the run's final database or GDS. An estimate is a
 hand calculation from those figures and is marked as one.
+
+The following table gives the placed cells of release 1.2 (own check
+``cell_count`` on the final databases of run clean-4), against the
+specification's limit of 135,000 over both levels. Placed cells leave out
+fill, decap and antenna diodes.
+
+=====================  ==============  =================  ===============
+Level                  Placed cells    Sign-off figure    Source
+=====================  ==============  =================  ===============
+One tile               20,074          20,937             clean-4
+Top, own cells         13,464          13,618             clean-4
+Both levels            133,908         106,084            clean-4
+=====================  ==============  =================  ===============
+
+The sign-off figures are ``placed_cells`` of each level, which counts the
+antenna diodes as well (863 in the tile, 154 at the top), and, for both
+levels, ``all_levels_cells`` (logic cells without buffers and ties).
+Release 1.1 placed 151,119 cells over both levels (run clean-3, own).
 
 2. Placement
 ============
@@ -251,18 +271,18 @@ scoring at 117.5 MHz with ``reg_clk`` at 50 MHz in mode func, at the typical
 corner (1.20 V, 25 C). The activity comes from a run without cell delays, so
 glitch power is left out. Each tile counts with the figure of its own
 sign-off run. The following table gives the power and the current on each
-rail for the main branch (level runs tile-r17 and top-r17 at 4e8f119); the
-figures of release 1.1 are in the VSA Specification, section 10.4.
+rail for release 1.2 (run clean-4); the figures by group of release 1.1 are
+in the VSA Specification, section 10.4.
 
 ==============================  ==========  ======================  =============================
 Item                            Power       Current at 1.20 V       Source
 ==============================  ==========  ======================  =============================
-One instance                    47.10 mW    39.2 mA                 top-r17, sign-off
-Six tiles, 5.657 mW each        33.94 mW    28.3 mA                 tile-r17, sign-off
-Ten SRAMs                       2.57 mW     2.1 mA                  top-r17, sign-off
-Clock network of the top        5.17 mW     4.3 mA                  top-r17, sign-off
-Registers of the top            4.71 mW     3.9 mA                  top-r17, sign-off
-Logic of the top                0.71 mW     0.6 mA                  top-r17, sign-off
+One instance                    47.18 mW    39.3 mA                 clean-4, sign-off
+Six tiles, 5.657 mW each        33.94 mW    28.3 mA                 clean-4, sign-off
+Ten SRAMs                       2.57 mW     2.1 mA                  clean-4, sign-off
+Clock network of the top        5.24 mW     4.4 mA                  clean-4, sign-off
+Registers of the top            4.72 mW     3.9 mA                  clean-4, sign-off
+Logic of the top                0.71 mW     0.6 mA                  clean-4, sign-off
 ==============================  ==========  ======================  =============================
 
 4.3 Static IR drop
@@ -279,16 +299,19 @@ the ends of its TopMetal2 straps, 1 um inside the west and east edges
 ======  =====  ==================  ======  ===============================  ==================
 Level   Rail   Drop                Limit   Supply held ideal at             Source
 ======  =====  ==================  ======  ===============================  ==================
-Tile    VDD    1.09 mV (0.091%)    1.5%    24 TopMetal1 pin shapes          tile-r11, sign-off
-Tile    VSS    0.98 mV (0.082%)    1.5%    24 TopMetal1 pin shapes          tile-r11, sign-off
-Top     VDD    4.80 mV (0.400%)    1.5%    both ends of 16 VDD straps       clean-3, sign-off
-Top     VSS    5.25 mV (0.438%)    1.5%    both ends of 15 VSS straps       clean-3, sign-off
+Tile    VDD    0.47 mV (0.040%)    1.5%    24 TopMetal1 pin shapes          clean-4, sign-off
+Tile    VSS    0.52 mV (0.043%)    1.5%    24 TopMetal1 pin shapes          clean-4, sign-off
+Top     VDD    3.54 mV (0.295%)    1.5%    both ends of 16 VDD straps       clean-4, sign-off
+Top     VSS    3.66 mV (0.305%)    1.5%    both ends of 15 VSS straps       clean-4, sign-off
 ======  =====  ==================  ======  ===============================  ==================
 
-The two levels together use 0.49% on VDD and 0.52% on VSS, about 6.2 mV.
-The measured drops are fixed for these layouts, and the share of the chip
-is the rest of the 3%, 2.48% per rail or 29.8 mV at 1.20 V, from the chip
-supply up to the strap ends on both edges.
+The two levels together use 0.34% on VDD and 0.35% on VSS, about 4.2 mV,
+in release 1.2. Release 1.1 used 0.49% and 0.52% (tile 0.091% and 0.082%
+in run tile-r11, top 0.400% and 0.438% in run clean-3), and the chip's
+share was set from those figures: the rest of the 3%, 2.48% per rail or
+29.8 mV at 1.20 V, from the chip supply up to the strap ends on both
+edges. That share stands for release 1.2, which leaves it about 0.17% of
+margin.
 
 The chip must feed every strap at both ends. Fed from the west end alone,
 the top alone drops more than its share, as the following own figure gives;
@@ -308,6 +331,7 @@ West end only                VDD 20.0 mV         top-r12, own
 
 Fed from the west alone, the block with its tiles would take 1.9% of the 3%
 and leave the chip 1.1% (13 mV), against 2.48% with both ends fed. The
+west-end case was run on release 1.1's layout only, not on release 1.2's. The
 straps' sizing is derived in section 10.3 of the VSA Specification.
 
 5. Clocks
@@ -317,7 +341,9 @@ straps' sizing is derived in section 10.3 of the VSA Specification.
 through the logic channel of the top region, down into the clock lane and
 east under the tiles. Taps of equal delay feed the six tile clock pins, and
 the top's own registers are padded with buffers to the tiles' latency.
-``reg_clk`` enters on the same edge and clocks the 125 registers of the
+In release 1.2, 44 clock gates hold 2,544 of the top's 3,329 flip-flops
+(VSA Specification, section 8.6), and each gated branch is padded to the
+latest group's mean. ``reg_clk`` enters on the same edge and clocks the 125 registers of the
 register port. It is asynchronous to ``clk``. The following table gives the
 delay from each clock pin to the registers.
 
@@ -325,39 +351,41 @@ delay from each clock pin to the registers.
 Figure                     Slow, 1.08 V 125 C  Typical, 1.20 V     Fast, 1.32 V -40 C  Source
                                                25 C
 =========================  ==================  ==================  ==================  ==============
-``clk``, earliest to       4.479 to 4.867 ns   not measured        1.883 to 2.052 ns   top-r10, own
+``clk``, earliest to       4.543 to 4.926 ns   not measured        1.803 to 2.064 ns   clean-4, own
 latest register
-``clk``, skew over all     0.388 ns            not measured        0.169 ns            top-r10, own
+``clk``, skew over all     0.382 ns            not measured        0.261 ns            clean-4, own
 registers
-``clk``, mean at the port  4.327 ns            2.700 ns            1.816 ns            top-r10,
+``clk``, mean at the port  4.478 ns            2.768 ns            1.840 ns            clean-4,
 registers                                                                              sign-off
-``reg_clk``, earliest to   0.749 to 0.789 ns   not measured        0.312 to 0.338 ns   top-r10, own
+``reg_clk``, earliest to   0.937 to 1.030 ns   not measured        0.370 to 0.424 ns   clean-4, own
 latest register
-``reg_clk``, mean at the   0.721 ns            0.457 ns            0.305 ns            top-r10,
+``reg_clk``, mean at the   0.924 ns            0.572 ns            0.373 ns            clean-4,
 port registers                                                                         sign-off
 =========================  ==================  ==================  ==================  ==============
 
 The specification limits the insertion delay to 5.1 ns and the skew to
 0.7 ns over all registers of both levels. The own check takes the late
-arrival with the constraints' 5% derate at all 17,262 register clock pins.
-Sign-off takes the mean over the port registers (137 on ``clk`` and 77 on
+arrival with the constraints' 5% derate at all 17,267 register clock pins.
+Sign-off takes the mean over the port registers (140 on ``clk`` and 76 on
 ``reg_clk``), which is the reference of the port budgets. The following
-table gives the spread inside the block.
+table gives the spread inside the block, against the shares of the VSA
+Specification, section 8.4 (from release 1.2, 0.45 ns inside the top and
+0.1 ns between the means; 0.2 ns and 0.2 ns until release 1.1).
 
-==========================================  =================  =================  ======  ==================
-Figure                                      Slow               Fast               Limit   Source
-==========================================  =================  =================  ======  ==================
-Spread of the six tile clock taps           0.058 ns           0.020 ns           0.1 ns  top-r10, own
-Skew inside a tile, worst                   0.255 ns           0.123 ns           0.3 ns  top-r10, own
-Skew inside the top                         0.180 ns           0.084 ns           0.2 ns  top-r10, own
-Top mean against the tiles' mean            0.156 ns           0.068 ns           0.2 ns  top-r10, own
-``clk`` port registers against their mean   0.051 ns           0.038 ns           0.5 ns  top-r10, sign-off
-``reg_clk`` port registers against mean     0.019 ns           0.013 ns           0.6 ns  top-r10, sign-off
-SRAM clock pins                             4.561 to 4.604 ns  1.913 to 1.939 ns          top-r10, own
-==========================================  =================  =================  ======  ==================
+==========================================  =================  =================  =======  ==================
+Figure                                      Slow               Fast               Limit    Source
+==========================================  =================  =================  =======  ==================
+Spread of the six tile clock taps           0.023 ns           0.012 ns           0.1 ns   clean-4, own
+Skew inside a tile, worst                   0.193 ns           0.071 ns           0.3 ns   clean-4, own
+Skew inside the top                         0.382 ns           0.261 ns           0.45 ns  clean-4, own
+Top mean against the tiles' mean            0.025 ns           0.012 ns           0.1 ns   clean-4, own
+``clk`` port registers against their mean   0.115 ns           0.066 ns           0.5 ns   clean-4, sign-off
+``reg_clk`` port registers against mean     0.040 ns           0.025 ns           0.6 ns   clean-4, sign-off
+SRAM clock pins                             4.304 to 4.719 ns  1.803 to 1.983 ns           clean-4, own
+==========================================  =================  =================  =======  ==================
 
 For the clock tree of the chip each instance is one sink on ``clk`` whose port
-registers see the clock 4.33 ns (slow), 2.70 ns (typical) and 1.82 ns (fast)
+registers see the clock 4.48 ns (slow), 2.77 ns (typical) and 1.84 ns (fast)
 after the pin. The chip balances the registers that exchange data with an
 instance to those figures. The two instances may be balanced apart, since no
 path joins them inside the block.
@@ -679,6 +707,11 @@ every one of the 12 figures of each level within 0.1 ps of that run's
 sign-off reports: the top's func slow setup +0.3949 ns and fast hold
 +0.0414 ns, the tile's as above (``runs/clean_build_3.rst``).
 
+In run clean-4 (release 1.2), ``make views`` read every one of the 12
+figures of each level within 0.1 ps of that run's sign-off reports: the
+top's func slow setup +0.3868 ns and fast hold +0.0581 ns, the tile's func
+slow setup +0.0513 ns and fast hold +0.0842 ns (``runs/clean_build_4.rst``).
+
 9.4 Sensitivity to the kit's corner spread
 ------------------------------------------
 
@@ -752,11 +785,12 @@ documents from the two abstracts.
 10. Open items
 ==============
 
-Release 1.1 comes from run clean-3, one ``make signoff`` from a clean
-checkout. The tile is signed off (SIGNOFF PASS). The top passed every check
-but the mutant draw, which stays open (SIGNOFF OPEN). The following table
-gives every item that was open for the hand-off at release 1.0, and its
-state now.
+Release 1.2 comes from run clean-4, one ``make signoff`` from a clean
+checkout of commit 941a03d. Both levels are signed off (SIGNOFF PASS), the
+top's mutant draw among its checks for the first time; its verdict follows
+the speed of the machine, so its row stays in ``signoff/pending``. The
+following table gives every item that was open for the hand-off at release
+1.0, and its state now.
 
 .. list-table::
    :header-rows: 1
@@ -766,9 +800,12 @@ state now.
      - State
      - Figure
    * - Mutant draw over the whole design
-     - Open in sign-off and listed in ``signoff/pending`` with the reason
-       for each of the six survivors.
-     - 24 of 30 caught, 80% against 85% (top-r10, sign-off)
+     - Passed in release 1.2. The sign-off's proof of mutant 0 ends within
+       its limit of 20 s of CPU on a fast machine only, so the row stays
+       in ``signoff/pending`` as a ``tool:`` row, with the reason for each
+       of the four survivors.
+     - 26 of 30 caught, 86.7% against 85% (clean-4, sign-off); 25 of 30
+       where the proof stopped (top-r17)
    * - Tile setup on the hand-off's slow parasitics
      - Done. The hand-off's corner files are now sign-off's, and the plain
        session repeats every sign-off slack of both levels within 0.1 ps

@@ -563,9 +563,11 @@ Release 1.2 re-derived the top's two shares from the block-wide 0.7 ns.
 Until release 1.1 they were 0.2 ns inside the top and 0.2 ns between the
 means. With clock gating throughout the top, each gated branch is padded to
 the latest group's mean, and the spread of the groups around that mean
-stays: the release 1.2 layouts of run top-r17 measured 0.413 ns inside the
-top at the slow corner (0.226 ns at fast) and 0.076 ns between the means,
-with 0.464 ns block-wide. The top's share was widened to 0.45 ns and the
+stays: run top-r17 measured 0.413 ns inside the top at the slow corner
+(0.226 ns at fast) and 0.076 ns between the means, with 0.464 ns
+block-wide, and release 1.2 (run clean-4) 0.382 ns inside the top at the
+slow corner (0.261 ns at fast) and 0.025 ns between the means, with
+0.382 ns block-wide. The top's share was widened to 0.45 ns and the
 share between the means narrowed to 0.1 ns, so that the sum above stays
 well inside the limit.
 
@@ -881,20 +883,23 @@ clock gating (section 8.6) account for the saving. The following table
 gives the figures by level and group.
 
 ==============================  =================  =================  ==========================
-Group                           Release 1.1        Main branch        Source of the main figure
-                                (run clean-3)
+Group                           Release 1.1        Release 1.2        Source of the 1.2 figure
+                                (run clean-3)      (run clean-4)
 ==============================  =================  =================  ==========================
-Tile, clock network             4.78 mW            1.85 mW            tile-r17, sign-off
-Tile, sequential                2.61 mW            2.59 mW            tile-r17, sign-off
-Tile, combinational             1.23 mW            1.22 mW            tile-r17, sign-off
-Tile, total                     8.61 mW            5.66 mW            tile-r17, sign-off
-Six tiles                       51.67 mW           33.94 mW           tile-r17, sign-off
-Top, clock network              13.38 mW           5.17 mW            top-r17, sign-off
-Top, sequential                 9.40 mW            4.71 mW            top-r17, sign-off
-Top, combinational              0.59 mW            0.71 mW            top-r17, sign-off
-Ten SRAMs                       2.57 mW            2.57 mW            top-r17, sign-off
-Whole block                     77.59 mW           47.10 mW           top-r17, sign-off
+Tile, clock network             4.78 mW            1.85 mW            clean-4, sign-off
+Tile, sequential                2.61 mW            2.59 mW            clean-4, sign-off
+Tile, combinational             1.23 mW            1.22 mW            clean-4, sign-off
+Tile, total                     8.61 mW            5.66 mW            clean-4, sign-off
+Six tiles                       51.67 mW           33.94 mW           clean-4, sign-off
+Top, clock network              13.38 mW           5.24 mW            clean-4, sign-off
+Top, sequential                 9.40 mW            4.72 mW            clean-4, sign-off
+Top, combinational              0.59 mW            0.71 mW            clean-4, sign-off
+Ten SRAMs                       2.57 mW            2.57 mW            clean-4, sign-off
+Whole block                     77.59 mW           47.18 mW           clean-4, sign-off
 ==============================  =================  =================  ==========================
+
+The SRAMs' figure is the top's macro power less the six tiles, each of
+which counts with the figure of the tile's own sign-off.
 
 The straps of section 10.3 were sized for the 77.91 mW of release 1.0 and
 keep that margin.
