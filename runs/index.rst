@@ -44,6 +44,7 @@ top-r18   top    f05a6de   sign-off, part   +0.029 s  0.000     +0.022 s  0     
 top-r19   top    05d7b59   sign-off, part   -0.139 s  -         +0.040 s  0         -      323,290          power_2.rst
 top-r20   top    722034a   sign-off, part   +0.387 s  0.000     +0.058 s  0         -      323,241          power_2.rst
 tile-t1   tile   941a03d   sign-off, part   -0.310 s  -2.734 s  +0.084 s  0         -      -                power_3.rst
+top-t3    top    112e1a9   sign-off, part   -0.035 s  -0.035 s  +0.058 s  0         -      -                power_3.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -53,7 +54,8 @@ session, at the worst SRAM input (the flow adds 0.10 ns of hold uncertainty
 there, which this figure leaves out). Rows top-p1 to top-r7 use an early
 abstract or an earlier view of the tile, so figures that cross into a tile
 are estimates. Run tile-t1 is commit 941a03d with ``power_3_trial.diff``
-applied, a trial that was not adopted.
+applied, and run top-t3 commit 112e1a9 with ``power_3_top_trial.diff``;
+neither trial was adopted.
 
 Other records
 =============

@@ -1,16 +1,18 @@
 .. ==========================================================================
-.. power_3.rst   Trial of sizing for power in the tile
+.. power_3.rst   Trials of sizing for power and of fewer placement buffers
 .. ==========================================================================
 
-=================================================
-power-3: sizing for power in the tile (tile-t1)
-=================================================
+=============================================================
+power-3: sizing for power (tile-t1) and buffers (top-t3)
+=============================================================
 
 Release 1.2 set out to size cells for power where slack allows, for
 example with the power recovery of ``repair_timing`` before detailed
-routing, keeping setup at least 0 at sign-off. This record gives the one trial
-made, run tile-t1, on the tile of release 1.2 (commit 941a03d). It was not
-adopted; release 1.2 is built without it.
+routing, keeping setup at least 0 at sign-off, and to remove buffers that
+neither timing nor the port rule needs. This record gives one trial of
+each on the layouts of release 1.2: run tile-t1 (sections 1 to 3) and a
+census of the buffers with run top-t3 (section 4). Neither trial was
+adopted; release 1.2 is built without them.
 
 1. Change and expected result
 =============================
@@ -85,3 +87,64 @@ the recovery (for example with ``set_dont_touch`` on the port drivers) and
 give it a margin that covers the change from global to detailed routing;
 it was not made. Not checked in this trial: the top, hold at the typical
 corner and every check outside ``timing`` and ``power``.
+
+4. Buffers left in the layouts
+==============================
+
+Release 1.2 also set out to remove synthesis buffers that neither timing
+nor the port rule needs. The following census reads the final databases
+of run clean-4 (OpenROAD, every buffer, inverter and delay cell by master
+and by the prefix of its instance name, which names the step that put it
+in).
+
+========================================  =========  =========  ==================================
+Origin (instance name)                    Tile       Top        Step
+========================================  =========  =========  ==================================
+Port buffers (``input``, ``output``,      776        213        port buffering, the port rule
+``scan_port_*``)
+Fanout, slew and load (``fanout``,        1,441      136        repair_design (Liberty fanout
+``load_slew``, ``max_cap``, ``wire``)                           limit of 8, slew, capacitance)
+Placement repair (``place``)              0          2,008      timing-driven global placement
+Timing repair (``rebuffer``)              188        0          repair_timing
+Hold cells (``hold``)                     528        1,046      hold repair
+Clock buffers and pads                    499        1,377      clock tree and balance
+SRAM output buffers                       0          70         post-tree script, slew at SRAM pins
+Inverters (logic)                         1,839      470        synthesis, part of the logic
+All                                       5,271      5,320      of 20,074 and 13,464 placed cells
+========================================  =========  =========  ==================================
+
+No synthesis buffer is left at either level: the flow removes them before
+placement (``REMOVE_ABC_BUFFERS``, 1,207 in the tile), and every buffer
+in the table was put in by a later step for a rule or for timing. The one
+group that a step before the final placement left in is the top's 2,008
+``place`` buffers, which the timing-driven global placement inserts and
+keeps at an overflow of 0.63 and 0.19.
+
+Trial top-t3 (``power_3_top_trial.diff`` against 112e1a9) made those
+placement repairs virtual (``GPL_KEEP_OVERFLOW = 0``), so that buffers go
+in only at ``repair_design`` on the final placement, and ran the top from
+synthesis to GDS on the tile of clean-4, then ``signoff run --only
+timing,power``. Expected before the run: up to 2,008 fewer cells if the
+final placement needed none of them, and a little less combinational
+power.
+
+=====================================  =====================  ====================
+Figure                                 clean-4 (release 1.2)  top-t3 (trial)
+=====================================  =====================  ====================
+Buffers at ``repair_design`` after     91                     2,203
+placement
+Top cells (fill, taps, diodes out)     13,464                 13,608
+Buffers and delay cells                4,850                  4,974
+Setup, func slow (sign-off)            +0.387 ns              -0.035 ns
+Hold, func fast (sign-off)             +0.058 ns              +0.058 ns
+Electrical checks (sign-off)           pass                   5 slew and 2
+                                                              capacitance misses
+Power, top with six tiles (sign-off)   47.179 mW              47.624 mW
+=====================================  =====================  ====================
+
+The final placement needed as many buffers as the placer had kept, and a
+few more: the trial had 144 more cells, 0.45 mW more power, missed setup
+at ``u_feeder.sram_addr`` and broke the slow corner's slew and
+capacitance limits. It was not adopted, and the placement buffers stay.
+Not checked in this trial: hold at the typical corner, the own checks,
+and every sign-off check outside ``timing`` and ``power``.

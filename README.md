@@ -160,7 +160,7 @@ argued from the RTL to change no output from any legal input
 (`runs/mutants_1.rst`, on the same kinds of mutant in other elements); none
 of the three is proved.
 
-Not done in release 1.2, each with its reason:
+Tried or not done in release 1.2, each with its reason:
 
 - Sizing for power: one trial in the tile (run tile-t1,
   `runs/power_3.rst`) with the flow's power recovery at global route saved
@@ -168,8 +168,12 @@ Not done in release 1.2, each with its reason:
   so it was not adopted. A second attempt, with the port drivers kept out
   and a margin for the change from global to detailed routing, was not
   made; the power goal is met without it (47.18 mW against 58.2 mW).
-- Synthesis buffers beyond the flow's `REMOVE_ABC_BUFFERS` were not
-  removed; the placed-cell target is met without it.
+- Buffers: no synthesis buffer is left at either level (the flow removes
+  them before placement); every buffer left was put in for the port rule,
+  the Liberty fanout limit, slew, timing, hold or the clock
+  (`runs/power_3.rst`, section 4). A trial that kept the top's 2,008
+  placement-repair buffers out (run top-t3) ended with 144 more cells,
+  0.45 mW more power and a setup miss, and was not adopted.
 - The top's register spread meets the re-derived share of 0.45 ns but not
   release 1.1's 0.2 ns (section "Release 1.2").
 
