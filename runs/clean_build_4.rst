@@ -174,6 +174,9 @@ clean clone): all 7 proofs gave their expected verdicts, among them bit 1
 of ``side_sum`` in the positive clamp proved equivalent on ``vsa_pe``
 (1 s) and bit 15, the bad input, refuted.
 
+``make pin-tables`` then ran in the same clone on this run's hand-off
+abstracts: only the abstracts' SHA-256 lines of the Pin order documents
+changed, every table stayed the same.
+
 Not run here: the kit-spread sensitivity of the views
-(``handoff-sensitivity``) and ``make pin-tables``; the pins and outlines
-are those of release 1.1.
+(``handoff-sensitivity``).
