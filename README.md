@@ -79,8 +79,9 @@ Release 1.2 recovers power and placed cells at the same frequency,
 outline, function and testbench (run records `runs/power_1.rst` and
 `runs/power_2.rst`, release run `runs/clean_build_4.rst`). Its layouts are
 those of run clean-4, built from commit 941a03d; the commits after 941a03d
-change documents, run records and the reason of the row in
-`signoff/pending`, and no input of a flow stage. The following table gives
+change documents, run records, the CI script's environment defaults
+and the reason of the row in `signoff/pending`, and no input of a flow
+stage or of a sign-off check's verdict. The following table gives
 the verdict of each level on the databases of run clean-4, each run in a
 folder of its own (`runs/clean4_signoff.txt`).
 
