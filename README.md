@@ -106,8 +106,10 @@ The changes of release 1.2:
 - Tie cells shared by up to eight nearby pins at both levels
   (`flow/common/ties.tcl`).
 - The top's scan bands are chained clock branch by clock branch, so that
-  few shift paths join two branches; this took the top's hold cells from
-  2,037 to about 1,000 (`runs/power_2.rst`).
+  few shift paths join two branches; with a hold uncertainty of 0.10 ns more
+  at the flip-flops whose scan input crosses branches, this took the top's
+  hold cells from 2,037 (run top-r17) to 1,046 (run clean-4;
+  `runs/power_2.rst`).
 - The hand-off Liberty views give VDD and VSS as `pg_pin` supplies, and
   `make views` fails on a view that lists them as signal pins.
 - The top's skew shares are re-derived from the block-wide 0.7 ns (VSA
@@ -116,7 +118,7 @@ The changes of release 1.2:
   clock gating throughout the top, every gated branch is padded to the
   latest group's mean and the groups keep a spread around it; release 1.1's
   share of 0.2 ns inside the top is not met (0.382 ns at the slow corner in
-  run top-r20). The block-wide skew and insertion delay limits are
+  run clean-4). The block-wide skew and insertion delay limits are
   unchanged and met.
 
 Workload power by level and group (sign-off, typical corner; the tile's
