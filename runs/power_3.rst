@@ -19,14 +19,15 @@ adopted; release 1.2 is built without them.
 
 The flow's ``RECOVER_POWER`` runs ``repair_timing -recover_power`` at global
 route, after timing repair. The trial set it to 100 (every path with
-positive slack may be slowed). The flow's own helper stopped at once::
+positive slack may be slowed). The flow's procedure ``recover_power_helper``
+stopped at once::
 
     [ERROR STA-0103] -scene keyword required with multi-scene analysis.
     Error: global_route.tcl, 121 STA-0103
 
 since it calls ``report_power``, which needs a scene when two corners are
 loaded (the tile's flow loads slow and fast). The trial therefore replaced
-the helper from the tile's ``PRE_GLOBAL_ROUTE_TCL`` with one that runs the
+that procedure from the tile's ``PRE_GLOBAL_ROUTE_TCL`` with one that runs the
 same command with the flow's setup margin of 0.1 ns and reports the worst
 slack before and after (``power_3_trial.diff``, against 941a03d; the
 trial's commit is not on the main branch).
