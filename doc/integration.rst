@@ -787,8 +787,9 @@ documents from the two abstracts.
 
 Release 1.2 comes from run clean-4, one ``make signoff`` from a clean
 checkout of commit 941a03d. Both levels are signed off (SIGNOFF PASS), the
-top's mutant draw among its checks for the first time; its verdict follows
-the speed of the machine, so its row stays in ``signoff/pending``. The
+top's mutant draw among its checks for the first time, and
+``signoff/pending`` holds no row; the draw's verdict follows the speed of
+the machine (README, section "Open items"). The
 following table gives every item that was open for the hand-off at release
 1.0, and its state now.
 
@@ -800,10 +801,10 @@ following table gives every item that was open for the hand-off at release
      - State
      - Figure
    * - Mutant draw over the whole design
-     - Passed in release 1.2. The sign-off's proof of mutant 0 ends within
-       its limit of 20 s of CPU on a fast machine only, so the row stays
-       in ``signoff/pending`` as a ``tool:`` row, with the reason for each
-       of the four survivors.
+     - Passed in release 1.2, and removed from ``signoff/pending``. The
+       sign-off's proof of mutant 0 ends within its limit of 20 s of CPU
+       on a fast machine only; where it stops, the draw is 25 of 30 and
+       fails.
      - 26 of 30 caught, 86.7% against 85% (clean-4, sign-off); 25 of 30
        where the proof stopped (top-r17)
    * - Tile setup on the hand-off's slow parasitics

@@ -64,9 +64,9 @@ since 4e8f119. The difference is mutant 0 (``u_feeder.ready_q`` never
 reset): in top-r17 its proof stopped at the sign-off's limit of 20 s of
 CPU and it counted as a survivor, and in this run the proof ended within
 the limit and found it equivalent. The limit is in CPU time, so the
-verdict follows the speed of the machine; the row in ``signoff/pending``
-is kept as a ``tool:`` row for that reason (README, section "Open
-items"). Survivor 1 is bit 1 of ``side_sum`` in the positive clamp of
+verdict follows the speed of the machine. The sign-off noted that
+nothing failed under the item's pending row, and the row was removed
+after this run (README, section "Open items"). Survivor 1 is bit 1 of ``side_sum`` in the positive clamp of
 ``best_match``, the bit that ``make formal`` proves equivalent on
 ``vsa_pe`` (``mutants_formal_1.rst``).
 

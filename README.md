@@ -28,8 +28,8 @@ release 1.1 (run clean-3, 87b2483, `runs/clean_build_3.rst`) and release
   against 26), `--release` FAIL on that item alone.
 - Release 1.2: tile SIGNOFF PASS (30 checks, `--release` PASS); top
   SIGNOFF PASS (31 checks, `--release` PASS), the mutant draw among them at
-  26 of 30. The draw's verdict follows the speed of the machine, so its row
-  stays in `signoff/pending` (section "Open items").
+  26 of 30. `signoff/pending` holds no row. The draw's verdict follows the
+  speed of the machine (section "Open items").
 
 ## Targets and measured results
 
@@ -80,9 +80,9 @@ outline, function and testbench (run records `runs/power_1.rst` and
 `runs/power_2.rst`, release run `runs/clean_build_4.rst`). Its layouts are
 those of run clean-4, built from commit 941a03d; the commits after 941a03d
 change documents, run records, the CI script's environment defaults
-and the reason of the row in `signoff/pending`, and no input of a flow
-stage or of a sign-off check's verdict. The following table gives
-the verdict of each level on the databases of run clean-4, each run in a
+and `signoff/pending` (its one row removed, since nothing fails under
+it), and no input of a flow stage or of a sign-off check's verdict. The
+following table gives the verdict of each level on the databases of run clean-4, each run in a
 folder of its own (`runs/clean4_signoff.txt`).
 
 | Level | `signoff run` | `signoff run --release` |
@@ -141,21 +141,22 @@ power less the six tiles):
 
 ## Open items
 
-Both levels are signed off in release 1.2. One row stays in
-`signoff/pending`, for the top's mutant draw over all modules, as a `tool:`
-row: the draw passed in run clean-4 but its verdict follows the speed of
-the machine. The draw follows the RTL and is the same as in run top-r17
+Both levels are signed off in release 1.2, and `signoff/pending` holds no
+row. One weakness stays with the top's mutant draw over all modules: it
+passed in run clean-4, but its verdict follows the speed of the machine.
+The draw follows the RTL and is the same as in run top-r17
 (4e8f119): survivors 1, 15, 25 and 27, with 9 and 28 set aside by the
 sign-off's rule. Mutant 0 (`u_feeder.ready_q` never reset) decides the
 verdict. The sign-off proves each survivor equivalent under a fixed limit of
 20 s of CPU (`runs/mutants_2.rst`). In top-r17 that proof of mutant 0
 stopped at the limit and the draw was 25 of 30 (83.3%, bar 85%); in
 clean-4, on a faster machine, it ended within the limit, found mutant 0
-equivalent, and the draw was 26 of 30 (86.7%). The sign-off notes that
-nothing fails under the row and asks for it to be removed once its fault
-is mended; the fault is the time limit of the proof, which this project
-cannot mend, so the row stays and a slower machine gives SIGNOFF OPEN
-instead of SIGNOFF FAIL. Survivor 1, bit 1 of `side_sum` in the positive
+equivalent, and the draw was 26 of 30 (86.7%). The sign-off then noted
+that nothing failed under the pending row of this item, and the row was
+removed. On a machine too slow for that proof the top's sign-off, and the
+mutant step of `make test`, fail on this item with 25 of 30; the item
+would then go back into `signoff/pending` as a `tool:` row, with the
+figures above. Survivor 1, bit 1 of `side_sum` in the positive
 clamp of `best_match`, is the bit that `make formal` proves equivalent on
 `vsa_pe` (`runs/mutants_formal_1.rst`; rerun at 941a03d, all 7 proofs as
 expected, `runs/clean_build_4.rst`). The three other survivors are
