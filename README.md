@@ -272,7 +272,7 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests; lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at 5c1ee1e it passed in 5 min 25 s from a clean clone with an empty HOME and a stripped environment |
+| `make test` | the continuous-integration checks: model tests; lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at 3cae728 it passed in 5 min 11 s from a clean clone with an empty HOME and a stripped environment, the mutant draw among its checks |
 | `make tile-final`, `make top-final` | a level to GDS (`make tile-views` adds the tile's ECO and its views) |
 | `make views` | the hand-off views of both levels in `build/handoff` (GDS, abstract LEF with antenna areas, netlist, and per corner SPEF, Liberty of modes func and shift, and stand-alone SDC), each level then read alone in plain OpenSTA against its sign-off report, and every shape checked inside the outline |
 | `make pin-tables` | the Pin order documents from the hand-off abstracts |
