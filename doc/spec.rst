@@ -514,6 +514,22 @@ stage at the east end of the channel beside the tile, clocked from the tile
 taps, so those paths have the same budget as the paths between tiles. Long
 runs across the top region use Metal5 and Metal3 and have a full cycle.
 
+Each clocked tile output is launched by a register near its pin. Every net
+between the launching register and the pin, the register's own output net
+included, must have all its pins within 300 um of the pin. At the slow
+corner the 1.5 ns output budget holds about 0.05 ns of launch clock after the
+mean, a clock-to-output of about 0.45 ns into a short net and a port buffer
+of about 0.45 ns, which leaves about 0.5 ns for wire. In release 1.3 a
+register 600 um from its pin spent 0.79 ns in its own output (178 fF) and
+kept 0.014 ns of the budget with grounded fill, while an output launched
+272 um from its pin kept 0.24 ns (run clean-6). The limit of 300 um keeps
+about 0.2 ns for fill and for the gap between the flow's estimate and
+sign-off. A register whose value also feeds logic beyond that distance
+drives that logic through a branch buffer placed beside it, so that the far
+loads stay off the launch net. Each scan chain ends on the flip-flop
+nearest its scan output whose output net stays within half the limit of the
+pin. The floorplan check holds the placed tile to these rules.
+
 8.4 Clock tree
 --------------
 
@@ -744,9 +760,10 @@ of about 1.9 um on Metal3 and Metal5.
 
 Inside a tile the PEs are vertical slices in chain order from west to east.
 The broadcast and the fold return run horizontally on Metal3 and Metal5
-across the tile. Each feedthrough register sits at the tile's west side, so
-the path to the next tile spans a whole tile and carries its own hold
-margin. Eastbound signals enter on the west edge and leave on the east edge
+across the tile. Each feedthrough register sits by the pin that it drives,
+the broadcast registers at the east side and the fold return registers at
+the west side, so the path to the next tile spans a whole tile and carries
+its own hold margin. Eastbound signals enter on the west edge and leave on the east edge
 at the same height and layer, so that a net between tiles crosses its
 channel straight. Westbound signals run the other way at matching heights.
 The tile pins are counted in the following table.

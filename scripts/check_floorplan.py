@@ -23,6 +23,7 @@ SIGNAL_LAYERS = ("Metal1", "Metal5")
 SUPPLY_LAYERS = {"TopMetal1", "TopMetal2"}
 TILE_CHAINS = 14
 TOP_CHAINS = 8
+LAUNCH_LIMIT_UM = 300.0
 
 failures = []
 notes = []
@@ -413,6 +414,76 @@ if missing:
 elif lengths:
     ok(f"{len(chain_heads)} chains hold all {len(flops)} flops, lengths {min(lengths)} to {max(lengths)}, "
        f"{len(spare_flops)} spare flops apart")
+
+# ------------------------------------------------------------------------------
+# Output launch
+# ------------------------------------------------------------------------------
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def launch_nets(bterm):
+    """Nets from the register that launches a port to its pin, or None."""
+    net = bterm.getNet()
+    nets = []
+    while net is not None and len(nets) < 32:
+        nets.append(net)
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        master = inst.getMaster()
+        if master.isSequential() and master.findMTerm("GCLK") is None:
+            return inst, nets
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+# Each net between a clocked output's launching register and its pin has
+# every pin within the limit of the port's pin (tile only: the top's outputs
+# leave the block under the chip's budget).
+if level == "tile":
+    reaches = []
+    for bterm in block.getBTerms():
+        if bterm.getIoType() != "OUTPUT" or not bterm.getBPins():
+            continue
+        path = launch_nets(bterm)
+        if path is None:
+            continue
+        register, nets = path
+        box = bterm.getBPins()[0].getBBox()
+        pin_x, pin_y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        reach, farthest = 0.0, register.getName()
+        for net in nets:
+            for iterm in net.getITerms():
+                x, y = centre(iterm.getInst())
+                distance = um(abs(x - pin_x) + abs(y - pin_y))
+                if distance > reach:
+                    reach, farthest = distance, iterm.getInst().getName()
+        reaches.append((reach, bterm.getName(), register.getName(), farthest))
+    if not reaches:
+        fail("no output port is launched by a register")
+    else:
+        over = sorted((entry for entry in reaches if entry[0] > LAUNCH_LIMIT_UM), reverse=True)
+        worst = max(reaches)
+        for reach, port, register, farthest in over[:5]:
+            fail(f"launch: {port} from {register} reaches {farthest} at {reach:.1f} um from its pin")
+        if over:
+            fail(f"launch: {len(over)} of {len(reaches)} clocked outputs reach beyond {LAUNCH_LIMIT_UM:.0f} um")
+        else:
+            ok(f"launch: {len(reaches)} clocked outputs within {LAUNCH_LIMIT_UM:.0f} um of their pins, "
+               f"largest {worst[0]:.1f} um ({worst[1]})")
 
 # ------------------------------------------------------------------------------
 # Verdict

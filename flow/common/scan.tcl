@@ -161,15 +161,55 @@ proc scan_order {flops sweep column_width} {
     return $order
 }
 
+proc scan_pin_distance {inst bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {abs([scan_center $inst x] - $x) + abs([scan_center $inst y] - $y)}]
+}
+
+# The chain's last flip-flop launches the scan output. It is the one nearest
+# the pin whose Q loads all lie within reach of the pin, so that no register
+# that drives logic across the block also drives the port.
+proc scan_tail {chain bterm no_end reach} {
+    set ranked {}
+    foreach inst $chain {
+        lappend ranked [list [scan_pin_distance $inst $bterm] $inst]
+    }
+    foreach entry [lsort -integer -index 0 $ranked] {
+        lassign $entry distance inst
+        if {$distance > $reach} break
+        set excluded 0
+        foreach pattern $no_end {
+            if {[string match $pattern [$inst getName]]} {
+                set excluded 1
+            }
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {!$excluded && $net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[scan_pin_distance [$iterm getInst] $bterm] > $reach} {
+                    set excluded 1
+                }
+            }
+        }
+        if {!$excluded} {
+            return $inst
+        }
+    }
+    error "scan: no flip-flop within [ord::dbu_to_microns $reach] um of [$bterm getName] can end its chain"
+}
+
 # segments: {scan_in_port scan_out_port sweep} from south to north, sweep
 # east or west. The scan flip-flops are split by height into as many groups
 # of equal size, one a segment, and each group is chained in its sweep
 # direction. No chain may end on a flip-flop whose name matches one of
 # no_end (a synchronizer's first stage), since its Q would then leave the
 # block unsynchronized.
-proc scan_stitch_chains {segments no_end {column_width_um 24}} {
+proc scan_stitch_chains {segments no_end {column_width_um 24} {reach_um 150}} {
     set block [ord::get_db_block]
     set column_width [ord::microns_to_dbu $column_width_um]
+    set reach [ord::microns_to_dbu $reach_um]
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -198,14 +238,8 @@ proc scan_stitch_chains {segments no_end {column_width_um 24}} {
 
         set chain [scan_order $group $sweep $column_width]
 
-        # Move a synchronizer's first stage off the end.
-        set tail [lindex $chain end]
-        foreach pattern $no_end {
-            if {[string match $pattern [$tail getName]]} {
-                set chain [linsert [lrange $chain 0 end-1] end-1 $tail]
-                break
-            }
-        }
+        set tail [scan_tail $chain [$block findBTerm $out_port] $no_end $reach]
+        set chain [concat [lsearch -all -inline -not -exact $chain $tail] [list $tail]]
 
         set previous [scan_input_net $block $in_port]
         foreach inst $chain {

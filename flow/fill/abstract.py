@@ -1,6 +1,6 @@
 # ==============================================================================
 # abstract.py
-# TopMetal2 obstructions over the tile's fill
+# Tile abstract: fill obstructions and keep-out note
 # ==============================================================================
 # Run as: python3 flow/fill/abstract.py LEF DEF
 
@@ -38,6 +38,11 @@ def main(lef_path, def_path):
     if lef.count(marker) != 1:
         sys.exit(f"abstract: no single OBS end in {lef_path}")
     lef = lef.replace(marker, "\n".join(lines) + "\n" + marker)
+
+    # The chip's fill keeps out of the outline, as in the top's abstract
+    note = ("# vsa_tile carries its own metal fill on Metal1 to TopMetal2 and Activ fill,\n"
+            "# and meets the density rules alone: the chip's fill must keep out of its outline.\n")
+    lef = note + lef
     open(lef_path, "w").write(lef)
     print(f"abstract: {len(rows)} TopMetal2 obstructions written to {lef_path}")
 

@@ -20,12 +20,12 @@ buffer_ports
 # Placement regions
 # ------------------------------------------------------------------------------
 
-# The broadcast and fold return registers stand in a band at the west side,
-# so that each tile-to-tile path spans a whole tile and carries its own hold
-# margin. The elements follow as vertical slices in chain order. The regions
-# tile the core, each as wide as its share of the cell area, and guide global
-# placement only: place.tcl removes them, so that the clock tree and repair
-# buffers can go anywhere.
+# The fold return registers stand in a band at the west side and the
+# broadcast registers by their east-edge pins, so that each tile-to-tile path
+# spans a whole tile and carries its own hold margin. The elements follow as
+# vertical slices in chain order. The regions tile the core, each as wide as
+# its share of the cell area, and guide global placement only: place.tcl
+# removes them, so that the clock tree and repair buffers can go anywhere.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set x_middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -49,16 +49,31 @@ proc port_sides {inst x_middle} {
     return [lsort -unique $sides]
 }
 
-# Elements by name; the last one's state tags and every cell that reaches
-# only east-edge ports go with it, the rest of the tile's own logic with the
-# band. A register that drives a west-edge port, such as the fold return,
-# stays in the band even when its input comes straight from the east edge.
+source $::env(TILE_FLOW_DIR)/launch.tcl
+
+# A register that launches an east-edge output stands by its pin, however far
+# its other loads lie (launch.tcl). The broadcast registers drive the
+# elements of the whole tile and left the band for this reason.
+set east_launch [dict create]
+foreach port [launch_ports $block] {
+    lassign $port bterm register
+    if {[lindex [launch_pin_point $bterm] 0] > $x_middle} {
+        dict set east_launch [$register getName] 1
+    }
+}
+
+# Elements by name. The last one's state tags, every cell that reaches only
+# east-edge ports and every register that launches an east-edge output go
+# with it, the rest of the tile's own logic with the band. A register that
+# drives a west-edge port, such as the fold return, stays in the band even
+# when its input comes straight from the east edge.
 set members [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^g_pe\\\[([0-9]+)\\\]} $name -> element]} {
         dict lappend members $element $inst
-    } elseif {[string match state_*_out* $name] || [port_sides $inst $x_middle] eq "east"} {
+    } elseif {[string match state_*_out* $name] || [dict exists $east_launch $name]
+              || [port_sides $inst $x_middle] eq "east"} {
         dict lappend members east $inst
     } else {
         dict lappend members band $inst
