@@ -31,7 +31,7 @@ proc flat_file {name} {
 
 set flat_check [expr {[info exists ::env(FLAT_CHECK)] ? $::env(FLAT_CHECK) : "flat"}]
 
-# Corner slow or fast; the top's SDC of one mode; the routed netlists with
+# Corner slow, typ or fast; the top's SDC of one mode; the routed netlists with
 # their parasitics, the top's holding the tiles as instances of vsa_tile.
 set corner       [flat_input FLAT_CORNER]
 set sdc_file     [flat_file FLAT_SDC]
@@ -44,15 +44,21 @@ set tile_spef    [flat_file FLAT_TILE_SPEF]
 # Liberty of the corner
 # ------------------------------------------------------------------------------
 
-set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# The platform's copies, as sign-off reads them: its standard-cell Liberty is
+# a revision older than the kit's, and the kit's timing tables differ.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib_dirs [list $cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib]
 switch -- $corner {
     slow    { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+    typ     { set cell_corner typ_1p20V_25C;   set sram_corner typ_1p20V_25C }
     fast    { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
     default { flat_fail "unknown corner $corner" }
 }
 set liberty_files [list $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    foreach sram_lib_dir $sram_lib_dirs {
+        if {[file readable $sram_lib_dir/${sram}_$sram_corner.lib]} break
+    }
     lappend liberty_files $sram_lib_dir/${sram}_$sram_corner.lib
 }
 foreach lib $liberty_files {
