@@ -7,6 +7,56 @@ source $::env(TOP_FLOW_DIR)/scan.tcl
 source $::env(REPO_ROOT)/flow/common/ties.tcl
 source $::env(REPO_ROOT)/flow/common/spares.tcl
 
+# ------------------------------------------------------------------------------
+# SRAM capture registers
+# ------------------------------------------------------------------------------
+
+# A register whose D is the only load of an SRAM output goes in front of that
+# pin. Wire length alone puts such a register anywhere between the pin and its
+# own loads, and the read path binds only once the tree clocks the SRAM ahead
+# of the register: u_fold.read_data[15] stood 452 um from its pin behind two
+# buffers and set the top's worst setup slack (run clean-6).
+set block  [ord::get_db_block]
+set clear  [ord::microns_to_dbu 8.0]
+set reach  [ord::microns_to_dbu 60.0]
+set moved  0
+foreach sram [$block getInsts] {
+    set master [$sram getMaster]
+    if {![$master isBlock] || [$master getName] eq "vsa_tile"} continue
+    set box [$sram getBBox]
+    foreach output [$sram getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] ne "D" || [[$flop getMaster] findMTerm SCD] eq "NULL"} continue
+
+        # Pins face the logic band from both SRAM rows
+        set pin [$output getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+        if {[$pin yMax] > ([$box yMin] + [$box yMax]) / 2} {
+            set y [expr {[$box yMax] + $clear}]
+        } else {
+            set y [expr {[$box yMin] - $clear - [[$flop getMaster] getHeight]}]
+        }
+        lassign [$flop getLocation] old_x old_y
+        if {abs($old_x - $x) + abs($old_y - $y) <= $reach} continue
+        $flop setLocation $x $y
+        incr moved
+    }
+}
+utl::info FLW 961 "place.tcl: $moved SRAM capture registers moved in front of their pins"
+
+# ------------------------------------------------------------------------------
+# Scan chains, ties and spares
+# ------------------------------------------------------------------------------
+
 # First stages of the handshake and reset synchronizers
 top_scan_stitch u_tile_0 {
     *_sync.first_q*
@@ -17,7 +67,6 @@ top_scan_stitch u_tile_0 {
 share_ties
 
 # Logic band of the top: west of the tile row, between the SRAM rows
-set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set band_west  [$core xMin]
