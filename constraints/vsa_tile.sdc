@@ -62,6 +62,14 @@ if {!([info exists ::tile_view] && $::tile_view)} {
 }
 set_load 0.020 [all_outputs]
 
+# The flow keeps every transition within 0.75 ns at the slow corner. Grounded
+# fill beside drive-1 cells on long nets, with transitions up to 1.46 ns,
+# cost one path 0.31 ns (run dev-1); sign-off's electrical limits are the
+# library's.
+if {$mode eq "merged"} {
+    set_max_transition 0.75 [current_design]
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
