@@ -64,9 +64,9 @@ set_load 0.020 [all_outputs]
 
 # The flow keeps every transition within 0.75 ns at the slow corner. Grounded
 # fill beside drive-1 cells on long nets, with transitions up to 1.46 ns,
-# cost one path 0.31 ns (run dev-1); sign-off's electrical limits are the
-# library's.
-if {$mode eq "merged"} {
+# cost one path 0.31 ns (run dev-1). The timing views and sign-off keep the
+# library's limits.
+if {$mode eq "merged" && !([info exists ::tile_view] && $::tile_view)} {
     set_max_transition 0.75 [current_design]
 }
 
