@@ -854,9 +854,8 @@ cells drives six pins. A group takes 141.5 um2.
 
 The groups stand at the centres of a grid, and after legalization every
 spare cell lies within 30 um of its grid point, along x plus y. The tile's grid covers its core east of the
-middle of the 50.4 um band that holds the feedthrough registers and port
-buffers at the west side (section 9.4). No group then stands among them,
-since their broadcast outputs are the tile's tightest paths, and the
+middle of the band that holds the fold return registers and port buffers
+at the west side (section 9.4). No group then stands among them, and the
 band's cells stay within reach. The top's grid covers the logic band west
 of ``u_tile_0`` and between the SRAM rows, found from the macros'
 positions, so that no group stands over an SRAM or a tile. The following table gives the grids, at about 1% of each level's
@@ -972,18 +971,23 @@ Level  Nets                       Beside the wire                              O
 =====  =========================  ===========================================  ==========================
 Tile   slow nets                  1.5 um on Metal5, the rule's 0.42 elsewhere  0.3 um off the footprint
                                                                                of Metal4 and Metal5 wires
-Top    slow nets and clock nets   1.5 um on Metal5, the rule's 0.42 elsewhere  0.3 um off the footprint
+Top    slow nets                  1.5 um on Metal5, the rule's 0.42 elsewhere  0.3 um off the footprint
+                                                                               of Metal2 to Metal5 wires
+Top    clock nets                 1.5 um on Metal2 to Metal5                   0.3 um off the footprint
                                                                                of Metal2 to Metal5 wires
 =====  =========================  ===========================================  ==========================
 
 The top keeps fill off its clock nets as well, since its port budgets count
 from the clock arrival at the tiles, and fill by the clock trunk moved that
-arrival 0.28 ns later than the top's own registers. With these keep-outs
-every density stays above its minimum. The tile's clocked outputs keep
-their budget without a margin for the fill: a margin of 0.1 ns in the
-flow's merged mode grew the tile and broke its setup at sign-off, and the
-fill's cost on those paths (up to 0.03 ns at the slow corner) stays a
-known miss against the tile's own output budget (section 9.8).
+arrival 0.28 ns later than the top's own registers. Fill at the rule's
+spacing beside a 2 mm leaf net on Metal3 still took the block's insertion
+delay from 4.955 to 5.269 ns with the fill grounded (release 1.3), so the
+top's clock nets keep 1.5 um on every signal layer. With these keep-outs
+every density stays above its minimum. The tile's clocked outputs stand
+within 300 um of their pins (section 8.3), and the tile flow keeps every
+transition within 0.75 ns at the slow corner, since fill beside a long net
+costs most behind a drive-1 cell (up to 0.31 ns on one path before the
+limit).
 
 The top's TopMetal2 straps run across the tiles, 10 um wide every 30 um,
 from 11.92 um above a tile's origin. The tile fills TopMetal2 in the rows
