@@ -568,11 +568,15 @@ proc add_pad {} {
 # figure that the specification judges:
 #   run top-r10: slow -0.404 -> -0.156 ns (+0.248), fast -0.192 -> -0.068 (+0.124)
 #   run top-r11: slow -0.332 -> -0.209 ns (+0.123), fast -0.157 -> -0.077 (+0.080)
-# Run top-r11 aimed with the flow extraction's shift of top-r10 (+0.342 and
-# +0.130) and landed 0.209 ns early at slow, over the 0.2 ns limit. The aim
-# is now the middle of the two runs' shifts, which lands either run within
-# 0.07 ns at slow and 0.03 ns at fast (runs, top_route_3).
-set route_shift [dict create slow 0.18e-9 fast 0.10e-9]
+#   run dev-1:   slow -0.244 -> +0.002 ns (+0.246), fast -0.111 -> +0.002 (+0.113)
+#   run dev-2:   slow -0.242 -> +0.065 ns (+0.307), fast -0.116 -> +0.026 (+0.142)
+# The shift is the mean of runs dev-1 and dev-2, which read the extraction
+# with the platform's Liberty as sign-off does. Grounded fill then moves the
+# top's mean a further +0.088 ns at slow and +0.028 ns at fast against the
+# tiles' (runs/fill_2.rst), so the aim lies half of that early, and both the
+# unfilled and the filled layout stay within the 0.1 ns limit.
+set route_shift [dict create slow 0.277e-9 fast 0.128e-9]
+set fill_aim    [dict create slow -0.044e-9 fast -0.014e-9]
 
 set before [latency_offsets]
 add_pad
@@ -590,7 +594,8 @@ set best_error 1e9
 for {set count 1} {$count <= 80} {incr count} {
     set worst 0.0
     dict for {corner offset} $before {
-        set error [expr {abs($offset + $count * [dict get $stage $corner] + [dict get $route_shift $corner])}]
+        set error [expr {abs($offset + $count * [dict get $stage $corner] + [dict get $route_shift $corner] \
+                             - [dict get $fill_aim $corner])}]
         set worst [expr {max($worst, $error)}]
     }
     if {$worst < $best_error} {
@@ -620,7 +625,8 @@ dict for {corner taps} [tap_arrivals] {
     utl::info FLW 922 "clock $corner: tile taps [ns [tcl::mathfunc::min {*}$taps]] to [ns [tcl::mathfunc::max {*}$taps]] ns (spread [ns $spread]),\
         tile insertion [ns [tile_insertion $corner]] ns, top mean [ns [dict get $means $corner]] ns,\
         top spread [ns $top_skew] ns, top minus tiles [ns [dict get $offsets $corner]] ns\
-        (expected after routing [ns [expr {[dict get $offsets $corner] + [dict get $route_shift $corner]}]] ns), latest tile register about [ns $insertion] ns"
+        (expected after routing [ns [expr {[dict get $offsets $corner] + [dict get $route_shift $corner]}]] ns,\
+        aim [ns [dict get $fill_aim $corner]] ns), latest tile register about [ns $insertion] ns"
 }
 utl::info FLW 923 "clock: $pads pad buffers ahead of the top root"
 
