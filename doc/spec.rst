@@ -573,7 +573,9 @@ of it on one side, so the block-wide spread is at most 0.525 ns, 0.175 ns
 inside the limit. The insertion delay of 3.8 ns leaves 1.3 ns. The SRAM
 clock pins are reported beside the register skew. The block-wide limits of
 0.7 ns and 5.1 ns are checked on their own as well, over all register clock
-pins.
+pins. The top's mean is aimed 0.044 ns after the tiles' mean at the slow
+corner and 0.014 ns at the fast corner on the unfilled layout, half of the
+shift that grounded fill gives (section 9.8).
 
 Release 1.2 re-derived the top's two shares from the block-wide 0.7 ns.
 Until release 1.1 they were 0.2 ns inside the top and 0.2 ns between the
@@ -1023,17 +1025,21 @@ with sign-off's rules twice, once as sign-off sees it and once with every
 fill shape as a wire of a grounded net, and times every endpoint both ways
 in both modes at the slow, typical and fast corners, with sign-off's
 capacitance scaling. The top is also timed flat, with both levels' grounded
-extractions. Grounded fill bounds the capacitance that floating fill adds
-from above. The unfilled figures must equal sign-off's within 2 ps, and the
-grounded ones must meet setup and hold.
+extractions, at the same three corners. On the flat extraction, unfilled
+and grounded, the check also runs the clock checks of section 8.4 at the
+slow and fast corners: insertion, skew over all register clock pins, the
+taps, the shares of tile and top, and the top's mean against the tiles'.
+Grounded fill bounds the capacitance that floating fill adds from above.
+The unfilled figures must equal sign-off's within 2 ps, and the grounded
+ones must meet setup, hold and every clock limit.
 
-Release 1.3 misses this at the tile alone: with grounded fill, two of the
-tile's clocked outputs, ``scan_w_out[5]`` and ``par_index_out[0]``, miss
-their output budget at the slow corner by up to 0.021 ns. The budget is
-the tile's share of a path that ends at a register of the next tile or of
-the top, and those whole paths meet with grounded fill in the flat timing
-of both levels, with 0.24 ns to spare at the slow corner. The miss stands
-in the README's open items with the three attempts made to remove it.
+Grounded fill moves the tiles' register mean about 0.09 ns later against
+the top's mean at the slow corner and 0.03 ns at the fast corner, since
+the trunk to the tile taps gains more than the top's leaves. The top's tree
+is therefore balanced to put its mean about half of that after the tiles'
+mean on the unfilled layout (section 8.4), so that both layouts keep within
+0.1 ns.
+The flat checks read the same Liberty as sign-off, the platform's copy.
 
 10. Power grid
 ==============

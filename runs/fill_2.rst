@@ -185,8 +185,8 @@ tile tap net raised by 0.88 pF, the extended check failed on the taps and
 the top-to-tile mean, as it must.
 
 On the layouts of clean-6 grounded fill took the insertion delay from
-4.955 to 5.269 ns and the top's mean from 0.034 to 0.136 ns after the
-tiles' mean, both over their limits. The top's tree to the tile taps grew by
+4.955 to 5.269 ns and the distance between the top's mean and the tiles'
+mean from 0.034 to 0.136 ns, both over their limits. The top's tree to the tile taps grew by
 0.26 ns, and the largest single step was a leaf net of 2,034 um, 1,730 um of
 it on Metal3, that gained 54% of capacitance (section 5). The top's fill
 kept 1.5 um from clock wires on Metal5 only and came up to the rule's
@@ -209,9 +209,9 @@ Top mean to tiles' mean   0.10   0.002 ns    0.090 ns
 ========================  =====  ==========  =========
 
 At the fast corner every figure stays further from its limit (insertion
-2.050 ns grounded). The top's mean still moves 0.09 ns later than the
-tiles' with grounded fill, since most top registers hang on longer leaf nets
-than the tiles' registers.
+2.050 ns grounded). With grounded fill the tiles' mean still moves 0.09 ns
+later than the top's, since the trunk to the tile taps gains more than the
+top's leaves (section 9).
 
 5. Setup with grounded fill at the top
 ======================================
@@ -314,7 +314,9 @@ setup near +0.55 ns (bank 1's other read bits), about 0.43 ns better. In
 dev-1 the rule moved 110 registers (fold, loader and feeder), and the top's
 worst setup at func slow was +0.662 ns, unfilled, against +0.121 ns in
 clean-6. Its hold at fast was +0.062 ns (clean-6 +0.071 ns) and its power
-49.06 mW (48.23 mW).
+49.06 mW (48.23 mW). In dev-2, with the tile of section 3, the top's worst
+setup was +0.447 ns at ``u_score.hit_data[25]``, a path from the input
+``hit_ready``, and ``u_fold.read_data[15]`` kept +0.632 ns.
 
 7. Liberty of the flat checks
 =============================
@@ -327,3 +329,54 @@ against +0.121 ns alone for that reason alone. The flat checks now read the
 platform's copy, and the platform's SRAM views where it has them, as
 sign-off does. The flat figures of release 1.3 in the README were made with
 the kit's revision.
+
+8. Metal5 density of the whole die
+==================================
+
+The top's sign-off of run dev-2 failed one DRC rule, the global maximum of
+Metal5::
+
+    FAIL  drc          3 of 4 items passed, 2238 s
+            fail rule/M5.k: 1 of '5.17. M5.k: Max. global Metal5 density [%]: 60.00.' at (3574.86, 447.93) in vsa_top
+
+The die's Metal5 stood at 60.24% (clean-6: 52.44%). The top's own Metal5
+fill was unchanged (27.79% of the die), but the tile's Metal5 rose from
+37.90% to 53.33%. The tile keeps fill clear of the nets of paths under
+1.2 ns of setup slack, and with the faster tile of section 3 those
+keep-outs fell from 4,718 to 2,257 boxes. The six tiles cover half of the
+die. The top's Metal5 fill now keeps 1.0 um between its squares instead of
+the rule's 0.42 um (``flow/fill/top.json``), which took the top's Metal5 fill
+from 27.79% to 22.79% of the die on the same routed top, about 55.2% in
+all. The tile's fill is left as it is, since its Metal5 passes in the tile
+and its own lowest density (Metal2, 35.54%) leaves no room to move.
+
+9. Clock balance in the fill window
+===================================
+
+The extended clock check of section 4 failed on run dev-2 at the slow
+corner::
+
+    slow   top to tile mean     0.10     0.065     0.152   +0.087  over with fill
+
+The check reports the distance between the means. The top's mean stood
+0.065 ns before the tiles' mean unfilled and 0.152 ns before it with
+grounded fill: the fill moves the tiles' registers, behind the long trunk to
+the taps, 0.087 to 0.088 ns later than the top's at slow and 0.028 ns at
+fast (dev-1 and dev-2), so the unfilled offset must lie between about
+-0.01 and +0.1 ns at slow for both layouts to meet the limit. The top's
+tree is balanced after the tree is built, on the placement estimate, with a
+shift for what routing changes (+0.18 ns at slow, +0.10 ns at fast).
+
+Run dev-3 (cbfc9d9) read the sign of the fill's shift the wrong way, moved
+the aim 0.044 ns early and took the routed shift from dev-1 alone, whose
+figures had been read as the top being late. It put one pad buffer fewer
+ahead of the top's root, and the top's mean landed 0.159 ns before the
+tiles' unfilled and 0.247 ns with grounded fill. Its placement-to-routed
+shift (+0.181 ns at slow, +0.091 ns at fast) equals dev-2's (+0.177 and
++0.090) within 4 ps, so the flow keeps its shift of +0.18 and +0.10 ns.
+The balance now aims half the grounded fill's shift late, 0.044 ns after
+the tiles' mean at slow and 0.014 ns at fast (5e82598).
+
+Expected before dev-4: one pad buffer more than dev-2 (16 against 15),
+the top's mean about 0.035 ns after the tiles' unfilled and 0.053 ns before
+them with grounded fill at slow, and within 0.02 ns either way at fast.
