@@ -192,7 +192,8 @@ at either level.
 The block is filled on every layer that the kit's density rules judge and
 meets those rules alone, with sign-off's DRC run with the density deck at
 both levels. The chip's fill must keep out of the outline, as the abstract
-view's obstructions and its opening comment state. The metal fill stands on
+view's obstructions and its opening comment state. The tile's abstract,
+handed off beside the top's, opens with the same statement. The metal fill stands on
 datatype 22 of Metal1 to TopMetal2, 0.42 um or more from other metal on
 Metal1 to Metal5 and 3 um or more on the top metals, and at least 0.5 um
 (3 um on the top metals) inside the outline, so that two instances may

@@ -380,3 +380,24 @@ the tiles' mean at slow and 0.014 ns at fast (5e82598).
 Expected before dev-4: one pad buffer more than dev-2 (16 against 15),
 the top's mean about 0.035 ns after the tiles' unfilled and 0.053 ns before
 them with grounded fill at slow, and within 0.02 ns either way at fast.
+
+Run dev-4 (5e82598) put 16 pad buffers ahead of the top's root, as
+expected, and met every clock limit unfilled and with grounded fill. The
+following table gives the figures at the slow corner (``check-fill-timing``
+on dev-4's own sign-off extraction).
+
+========================  =====  ==========  ==========  ==========  ==========
+Figure, slow corner       Limit  dev-2       dev-2       dev-4       dev-4
+                                 unfilled    grounded    unfilled    grounded
+========================  =====  ==========  ==========  ==========  ==========
+Insertion                 5.10   4.854 ns    5.030 ns    4.943 ns    5.029 ns
+Skew, block-wide          0.70   0.453 ns    0.471 ns    0.441 ns    0.369 ns
+Skew inside the top       0.45   0.439 ns    0.333 ns    0.441 ns    0.336 ns
+Top to tiles' mean        0.10   0.065 ns    0.152 ns    0.040 ns    0.047 ns
+========================  =====  ==========  ==========  ==========  ==========
+
+The top's mean stands 0.040 ns after the tiles' unfilled and 0.047 ns
+before them with grounded fill, against an expected +0.035 and -0.053 ns.
+At the fast corner the distance is 0.019 and 0.010 ns. The top's setup at
+func slow is +0.474 ns and its hold at fast +0.077 ns on sign-off's
+extraction.
