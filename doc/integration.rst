@@ -17,15 +17,15 @@ strip between the companion engine to the north and the host interface to the
 south. Every signal pin sits on the west edge. The function is given in the
 VSA Specification and the ports and registers in the VSA Interface.
 
-Release 1.3 keeps the function, the outline, the pins and the port
-budgets of release 1.2, and makes the macro ready to place on a die: both
-levels carry metal and Activ fill and meet the kit's density rules
-(section 2.5), both carry spare cells for metal-only changes (section
-2.6), and the clock gating of release 1.2 is proved against release 1.1.
-Sections 1, 2.3, 2.5, 2.6 and 10 give the figures of run clean-6, one
-``make signoff`` from a clean checkout of commit f4747b0 in one
-invocation. Sections 4.2, 4.3, 5 and 9.3 give release 1.2's run clean-4
-(commit 941a03d) unless their tables say otherwise, and the other
+Release 1.4 keeps the function, the outline, the pins and the port
+budgets of release 1.3. It launches the tile's outputs at their pins, so
+that the filled macro meets the project's timing checks with its fill
+grounded, and measures the clock figures with fill (section 2.5). Sections
+1, 2.5, 2.6 and 10 give the figures of run clean-7, one ``make signoff``
+from a clean checkout of commit 5e82598 in one invocation. Section 2.3
+gives release 1.3's run clean-6 (commit f4747b0), whose outline and edges
+release 1.4 keeps. Sections 4.2, 4.3, 5 and 9.3 give release 1.2's run
+clean-4 (commit 941a03d) unless their tables say otherwise, and the other
 sections the runs named in their tables: release 1.1's run clean-3
 (commit 87b2483) and its hand-off runs, or release 1.0's run top-r10
 (commit fd59dbb). The outlines, pins, straps and channels are those of
@@ -37,21 +37,21 @@ from the project's checks on the sign-off netlists and extraction. Layout
 figures are read from the run's final database or GDS. An estimate is a
 hand calculation from those figures and is marked as one.
 
-The following table gives the placed cells of release 1.3 (own check
-``cell_count`` on the final databases of run clean-6), against the
+The following table gives the placed cells of release 1.4 (own check
+``cell_count`` on the final databases of run clean-7), against the
 specification's limit of 135,000 over both levels. Placed cells leave out
 fill, decap, antenna diodes and spare cells.
 
 =====================  ==============  =================  ============  ===============
 Level                  Placed cells    Sign-off figure    Spare cells   Source
 =====================  ==============  =================  ============  ===============
-One tile               20,166          21,229             200           clean-6
-Top, own cells         13,504          13,792             140           clean-6
-Both levels            134,500         106,084            1,340         clean-6
+One tile               20,050          21,204             200           clean-7
+Top, own cells         13,308          13,609             140           clean-7
+Both levels            133,608         106,084            1,340         clean-7
 =====================  ==============  =================  ============  ===============
 
 The sign-off figures are ``placed_cells`` of each level, which counts the
-antenna diodes (863 in the tile, 148 at the top) and the spare cells as
+antenna diodes (954 in the tile, 161 at the top) and the spare cells as
 well, and, for both levels, ``all_levels_cells`` (logic cells without
 buffers and ties). Release 1.2 placed 133,908 cells over both levels and
 release 1.1 151,119 (runs clean-4 and clean-3, own).
@@ -201,19 +201,19 @@ still abut; inside the block, the tile's lowest TopMetal2 fill row starts
 1.5 um above the tile's own south edge. Activ fill stands on datatype 22
 of Activ, clear of every cell. The VSA Specification, section 9.7, gives
 the shapes and the keep-outs round slow nets. The following table gives
-the densities of the release's layouts (run clean-6, sign-off's density
+the densities of the release's layouts (run clean-7, sign-off's density
 deck on each level's final GDS).
 
 =========  ==================  ==================  ==================
 Layer      Tile                Top, whole die      Rule (min to max)
 =========  ==================  ==================  ==================
-Activ      36.36%              37.23%              35 to 55%
-GatPoly    21.88%              24.01%              at least 15%
-Metal1     45.86%              44.26%              35 to 60%
-Metal2     35.91%              41.59%              35 to 60%
-Metal3     37.25%              41.04%              35 to 60%
-Metal4     36.21%              45.80%              35 to 60%
-Metal5     37.90%              52.44%              35 to 60%
+Activ      36.18%              37.14%              35 to 55%
+GatPoly    21.87%              24.02%              at least 15%
+Metal1     45.99%              44.34%              35 to 60%
+Metal2     35.54%              40.80%              35 to 60%
+Metal3     37.33%              40.13%              35 to 60%
+Metal4     45.89%              50.70%              35 to 60%
+Metal5     53.33%              55.23%              35 to 60%
 TopMetal1  45.17%              44.81%              25 to 70%
 TopMetal2  25.56%              57.83%              25 to 70%
 =========  ==================  ==================  ==================
@@ -227,28 +227,27 @@ other than 13.86 um above its own origin must move the fill rows with them
 
 Sign-off's timing is of the unfilled layout, since its extraction reads no
 fill. The own check ``check-fill-timing`` times both levels with every fill
-shape grounded, which bounds the fill's capacitance from above (VSA
-Specification, section 9.8). The following table gives the worst slack of
-each level unfilled and with grounded fill.
+shape grounded, which bounds the fill's capacitance from above, and runs
+the clock checks on the flat extraction both ways (VSA Specification,
+section 9.8). The following table gives the worst slack of each level
+unfilled and with grounded fill.
 
 =====  ==========================  ==========  ==============  ==========  ===========
 Level  Check                       Unfilled    Grounded fill   Change      Source
 =====  ==========================  ==========  ==============  ==========  ===========
-Tile   setup, func slow            +0.0059 ns  -0.0208 ns      -0.0266 ns  clean-6
-Tile   hold, func fast             +0.0656 ns  +0.0710 ns      +0.0054 ns  clean-6
-Top    setup, func slow            +0.1214 ns  +0.2733 ns      +0.1519 ns  clean-6
-Top    hold, func fast             +0.0711 ns  +0.1015 ns      +0.0304 ns  clean-6
-Flat   setup, func slow            +0.0882 ns  +0.2402 ns      +0.1520 ns  clean-6
-Flat   hold, func and shift fast   +0.0521 ns  +0.0580 ns      +0.0059 ns  clean-6
+Tile   setup, func slow            +0.1784 ns  +0.1676 ns      -0.0108 ns  clean-7
+Tile   hold, func fast             +0.0630 ns  +0.0608 ns      -0.0023 ns  clean-7
+Top    setup, func slow            +0.4743 ns  +0.3663 ns      -0.1080 ns  clean-7
+Top    hold, func fast             +0.0773 ns  +0.1024 ns      +0.0252 ns  clean-7
+Flat   setup, func slow            +0.5072 ns  +0.3517 ns      -0.1554 ns  clean-7
+Flat   hold, func and shift fast   +0.0684 ns  +0.0929 ns      +0.0245 ns  clean-7
 =====  ==========================  ==========  ==============  ==========  ===========
 
-The tile misses with grounded fill at two clocked outputs,
-``scan_w_out[5]`` (-0.021 ns) and ``par_index_out[0]`` (-0.006 ns),
-against its own output budget. The paths through them end at registers of
-the next tile or of the top, and the flat timing, which times them whole
-with both levels' fill, meets. The chip sees only the flat figures at its
-ports, whose budgets the top meets with fill (VSA Specification, section
-9.8; README, section "Open items").
+Every level meets with grounded fill in both modes at the slow, typical
+and fast corners, and so do the clock limits: the block's insertion delay
+is 5.029 ns with grounded fill at the slow corner against 5.1 ns, and the
+top's register mean stays within 0.047 ns of the tiles'. The chip sees the
+flat figures at its ports.
 
 2.6 Spare cells
 ---------------
@@ -885,11 +884,12 @@ documents from the two abstracts.
 10. Open items
 ==============
 
-Release 1.3 comes from run clean-6, one ``make signoff`` from a clean
-checkout of commit f4747b0. Both levels are signed off (SIGNOFF PASS)
-with the kit's density rules in their DRC, and ``signoff/pending`` holds
-no row; the top's mutant draw passes, but its verdict follows the speed of
-the machine (README, section "Open items"). The following table gives
+Release 1.4 comes from run clean-7, one ``make signoff`` from a clean
+checkout of commit 5e82598. Both levels are signed off (SIGNOFF PASS)
+with the kit's density rules in their DRC, and every own check passes.
+``signoff/pending`` holds one row, the hand-off views' hold at the top
+(below). The top's mutant draw passes, but its verdict follows the speed
+of the machine (README, section "Open items"). The following table gives
 every item that was open for the hand-off at release 1.0 or later, and
 its state now.
 
@@ -932,19 +932,26 @@ its state now.
        TopMetal2 and Activ fill, and sign-off's DRC runs the kit's density
        rules at both levels (section 2.5). The chip's fill keeps out of the
        outline.
-     - Lowest margins: tile Metal2 35.91% and TopMetal2 25.56% against 35% and
-       25% (clean-6, sign-off)
+     - Lowest margins: tile Metal2 35.54% and TopMetal2 25.56% against 35% and
+       25%; highest die Metal5 55.23% against 60% (clean-7, sign-off)
    * - Timing with fill
-     - Open at the tile. Sign-off's extraction reads no fill. The own check
-       ``check-fill-timing`` times each level with grounded fill: the top
-       and the flat timing of both levels meet, and two of the tile's
-       clocked outputs miss their own output budget (section 2.5).
-     - Tile func slow setup -0.021 ns with grounded fill against +0.006 ns
-       unfilled; flat +0.240 ns (clean-6, own)
+     - Done in release 1.4. Sign-off's extraction reads no fill. The own
+       check ``check-fill-timing`` times each level and the flat netlist
+       with grounded fill, and runs the clock checks both ways; all meet
+       (section 2.5).
+     - Tile func slow setup +0.168 ns with grounded fill; flat +0.352 ns;
+       insertion 5.029 ns (clean-7, own)
+   * - Hand-off timing views
+     - Open. The top read with the handed-off views gives hold 17 ps below
+       its sign-off at fast, through a tile output, since the tile views
+       of the top's flow and sign-off are written from nominal extraction
+       and the hand-off's from sign-off's corner-scaled extraction.
+     - Top hold +0.0604 ns with the hand-off views against +0.0773 ns at
+       sign-off and +0.068 ns flat (clean-7)
    * - Spare cells
      - Done in release 1.3: 20 groups in each tile and 14 in the top, each
        of ten cells, for metal-only changes (section 2.6).
-     - 1,340 spare cells beside 134,500 placed cells (clean-6, own)
+     - 1,340 spare cells beside 133,608 placed cells (clean-7, own)
    * - Antenna values
      - Done. Both abstracts give the gate area of every input and the
        diffusion area of every output and of every input with a diode, and

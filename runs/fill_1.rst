@@ -288,11 +288,13 @@ rules took 2,169 s in run clean-6.
 
 ``fill_top.png`` is the whole top of run clean-6 with every layer of the
 kit's layer properties, and ``fill_tile_corner.png`` the tile's south-west
-corner (0 to 130 um by 0 to 110 um) of the same run with Activ, Activ
-fill, Metal3, Metal3 fill and TopMetal2 fill, the red box marking spare
-group ``spare_g00`` (its ten cells lie between x = 81 and 108 um, y = 83
-and 95 um). Both were drawn by ``scripts/layout_image.py`` from the final
-GDS, with ``L`` the kit's ``sg13g2.lyp``::
+corner (0 to 130 um by 0 to 110 um) with Activ, Activ fill, Metal3, Metal3
+fill and TopMetal2 fill, the red box marking spare group ``spare_g00``.
+The corner was redrawn from run clean-7 (release 1.4), where the narrower
+west band moved the group to x = 72 to 97 um, y = 79 to 98 um, with the
+mark at 70,77,100,100; in clean-6 it stood at x = 81 to 111 um. Both were
+drawn by ``scripts/layout_image.py`` from the final GDS, with ``L`` the
+kit's ``sg13g2.lyp`` (the clean-6 commands below)::
 
     klayout -zz -rd gds=build/top/results/ihp-sg13g2/vsa_top/fill/6_final.gds \
         -rd image=runs/fill_top.png -rd layers=$L -rd size=3200x440 -r scripts/layout_image.py

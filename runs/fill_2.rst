@@ -27,8 +27,7 @@ starts from (run clean-6, func mode, slow corner unless named).
 ==============================================  ==================  ==================
 Figure                                          Unfilled            Grounded fill
 ==============================================  ==================  ==================
-Tile setup, worst endpoint                      +0.006 ns           -0.021 ns
-                                                (``scan_w_out[5]``)  (``scan_w_out[5]``)
+Tile setup, ``scan_w_out[5]`` (worst)           +0.006 ns           -0.021 ns
 Tile, ``par_index_out[0]``                      +0.015 ns           -0.006 ns
 Top setup                                       +0.121 ns           +0.273 ns
 Flat setup, both levels                         +0.088 ns           +0.240 ns

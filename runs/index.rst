@@ -60,6 +60,14 @@ fix-ir-1  top    ae86316+  floorplan        -         -         -         -     
 fix-ir-2  top    f4747b0   sign-off, part   -         -         -         0         -      -                fill_1.rst
 clean-6   tile   f4747b0   sign-off, PASS   +0.006 s  0.000     +0.066 s  0         0      321,884 (55.7%)  clean_build_6.rst
 clean-6   top    f4747b0   sign-off, PASS   +0.121 s  0.000     +0.071 s  0         0      326,648 (52.4%)  clean_build_6.rst
+dev-1     tile   23fee1e   sign-off, FAIL   +0.126 s  0.000     +0.060 s  0         0      315,030          fill_2.rst
+dev-1     top    31b345f+  sign-off, part   +0.662 s  0.000     +0.062 s  0         -      -                fill_2.rst
+dev-2     tile   29a55e9   sign-off, PASS   +0.178 s  0.000     +0.063 s  0         0      317,103          fill_2.rst
+dev-2     top    29a55e9   sign-off, FAIL   +0.447 s  0.000     +0.086 s  0         1      324,320          fill_2.rst
+dev-3     top    cbfc9d9   sign-off, part   +0.483 s  -         +0.084 s  0         -      -                fill_2.rst
+dev-4     top    5e82598   sign-off, part   +0.474 s  -         +0.077 s  0         -      -                fill_2.rst
+clean-7   tile   5e82598   sign-off, PASS   +0.178 s  0.000     +0.063 s  0         0      317,103 (55.9%)  clean_build_7.rst
+clean-7   top    5e82598   sign-off, PASS   +0.474 s  0.000     +0.077 s  0         0      324,306 (52.4%)  clean_build_7.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -78,7 +86,16 @@ tile of the release attempt at e2b5799, with a flow margin on the clocked
 outputs (reverted at 24df92f). The sign-off of rec-6's top failed on its
 drop check alone (a supply strap cut, fixed at f4747b0); fix-ir-2 checked
 the straps at the top's floorplan and passed sign-off's routing check, and
-was stopped once clean-6's drop check had passed.
+was stopped once clean-6's drop check had passed. Runs dev-1 to dev-4 are
+development builds of release 1.4. Dev-1 rebuilt both levels in the
+working checkout (the top at 31b345f with the dev-1 tile) and ran a subset
+of the top's sign-off; its tile failed the record check alone, whose
+figures had moved. Dev-2 built both levels from an empty build folder at
+29a55e9 and recorded both levels' figures with ``--record``; its top failed
+the die's Metal5 maximum (one DRC item), and its fill was then redone with
+the Metal5 spacing of 6d03f92 for the own checks. Dev-3 and dev-4 rebuilt
+the top alone over dev-2's tile and ran sign-off's parasitics, slack and
+clocks checks and ``check-fill-timing``.
 
 Other records
 =============
@@ -105,4 +122,6 @@ formal-g1      Release 1.2 clock gating against release 1.1, six units by induct
 spares-1       Spare cells at both levels: placement, count, reach, power and skew    spares_1.rst
 fill-1         Metal and Activ fill, density, keep-outs and timing with fill          fill_1.rst
 clean-6        Clean-clone make signoff and make views at f4747b0 (release 1.3)       clean_build_6.rst
+fill-2         Tile outputs at their pins, timing and clocks with fill                fill_2.rst
+clean-7        Clean-clone make signoff and make views at 5e82598 (release 1.4)       clean_build_7.rst
 =============  =====================================================================  ====================

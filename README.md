@@ -16,23 +16,24 @@ chip.
 ## Status
 
 The installed `signoff` command is the project's sign-off tool; only its
-SIGNOFF PASS counts as signed off. Release 1.3 (below) is the latest
-release: run clean-6, one `make signoff` from a clean clone of commit
-f4747b0 in one invocation, then `make views` in the same clone
-(`runs/clean_build_6.rst`). The following table gives each target against
-release 1.2 (run clean-4, 941a03d, `runs/clean_build_4.rst`) and release
-1.3.
+SIGNOFF PASS counts as signed off. Release 1.4 (below) is the latest
+release: run clean-7, one `make signoff` from a clean clone of commit
+5e82598 in one invocation, then `make views` in the same clone
+(`runs/clean_build_7.rst`). The following table gives each target against
+release 1.3 (run clean-6, f4747b0, `runs/clean_build_6.rst`) and release
+1.4.
 
-- Release 1.2: tile SIGNOFF PASS (30 checks, `--release` PASS); top
-  SIGNOFF PASS (31 checks, `--release` PASS).
 - Release 1.3: tile SIGNOFF PASS (30 checks, `--release` PASS); top
-  SIGNOFF PASS (31 checks, `--release` PASS), the density
-  rules in both levels' DRC, in one invocation of `make signoff`.
-  `signoff/pending` holds no row. One own check misses, so that
-  invocation ended with exit status 2: `check-fill-timing` at the tile,
-  where grounded fill takes two clocked outputs up to 0.021 ns past their
-  budget; the top and the flat timing of both levels with fill meet
-  (section "Open items").
+  SIGNOFF PASS (31 checks, `--release` PASS), the density rules in both
+  levels' DRC; `make signoff` ended with exit status 2 on the own check
+  `check-fill-timing` at two tile outputs.
+- Release 1.4: tile SIGNOFF PASS (30 checks, `--release` PASS); top
+  SIGNOFF PASS (31 checks, `--release` PASS), and every own check
+  passed, `check-fill-timing` with its new clock figures among them, so
+  `make signoff` ended with exit status 0. `make views` then failed its
+  slack comparison at the top, on hold through a tile output (hand-off
+  +0.060 ns against sign-off's +0.077 ns at fast), which stands in
+  `signoff/pending` and in section "Open items".
 
 ## Targets and measured results
 
@@ -41,48 +42,172 @@ release 1.2 (run clean-4, 941a03d, `runs/clean_build_4.rst`) and release
 netlists and extraction. Sign-off's extraction reads no fill, so its timing
 and the own timing checks are of the layout without its fill; the row
 "Timing with fill" gives the fill's measured effect beside them. Every
-release 1.3 figure is from run clean-6 (f4747b0) unless the row says
-otherwise.
+release 1.4 figure is from run clean-7 (5e82598), and every release 1.3
+figure from run clean-6 (f4747b0), unless the row says otherwise.
 
-| Target | Limit | Release 1.2 (clean-4, 941a03d) | Release 1.3 (clean-6, f4747b0) |
+| Target | Limit | Release 1.3 (clean-6, f4747b0) | Release 1.4 (clean-7, 5e82598) |
 |---|---|---|---|
 | Sustained rate, 180-position model, 1,024-residue batches | at least 85% | 99.42% (sign-off bench, both levels) | 99.42% (sign-off bench, both levels) |
-| Workload power at 117.5 MHz, typical corner, top with six tiles | at most 58.2 mW | 47.18 mW (sign-off), tile 5.657 mW | 48.23 mW (sign-off), tile 5.839 mW |
-| Placed cells over both levels, spares beside | at most 135,000 | 133,908 (6 x 20,074 + 13,464) (own) | 134,500 (6 x 20,166 + 13,504) (own); spares 1,340 beside (6 x 200 + 140) |
-| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.051 ns (sign-off) | +0.006 ns (sign-off, unfilled) |
-| Hold, every corner, tile | slack >= 0 | +0.084 ns (sign-off, fast) | +0.066 ns (sign-off, fast, unfilled) |
-| Setup, slow corner, top | slack >= 0 | +0.387 ns (sign-off) | +0.121 ns (sign-off, unfilled) |
-| Hold, every corner, top | slack >= 0 | +0.058 ns (sign-off, fast) | +0.071 ns (sign-off, fast, unfilled) |
-| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.268 ns (func slow), hold +0.046 ns (own) | setup +0.088 ns (func slow), hold +0.052 ns (func and shift fast) (own, unfilled) |
-| Timing with fill (grounded, an upper bound): tile, top and flat | slack >= 0 at every level, mode and corner | no fill | **missed at the tile**: func slow setup -0.021 ns at two clocked outputs (`scan_w_out[5]`, `par_index_out[0]`), hold +0.071 ns; top setup +0.273, hold +0.102 ns; flat setup +0.240, hold +0.058 ns (own, `check-fill-timing`) |
-| Clock insertion delay, block-wide | at most 5.1 ns | 4.926 ns slow (own) | 4.955 ns slow (own) |
-| Skew over all register clock pins of both levels | 0.7 ns | 0.382 ns slow, 0.261 ns fast (own) | 0.492 ns slow, 0.236 ns fast (own) |
-| Skew over the six tile clock taps | 0.1 ns | 0.023 ns slow (own) | 0.023 ns slow (own) |
-| Skew inside a tile | 0.3 ns | 0.193 ns slow (own) | 0.235 ns slow (own) |
-| Skew inside the top | 0.45 ns (re-derived in release 1.2) | 0.382 ns slow, 0.261 ns fast (own) | 0.441 ns slow, 0.230 ns fast (own) |
-| Top mean against the tiles' mean | within 0.1 ns | 0.025 ns slow, 0.012 ns fast (own) | 0.034 ns slow, 0.026 ns fast (own) |
+| Workload power at 117.5 MHz, typical corner, top with six tiles | at most 58.2 mW | 48.23 mW (sign-off), tile 5.839 mW | 48.01 mW (sign-off), tile 5.858 mW |
+| Placed cells over both levels, spares beside | at most 135,000 | 134,500 (6 x 20,166 + 13,504) (own); spares 1,340 beside (6 x 200 + 140) | 133,608 (6 x 20,050 + 13,308) (own); spares 1,340 beside (6 x 200 + 140) |
+| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.006 ns (sign-off, unfilled) | +0.178 ns (sign-off, unfilled) |
+| Hold, every corner, tile | slack >= 0 | +0.066 ns (sign-off, fast, unfilled) | +0.063 ns (sign-off, fast, unfilled) |
+| Setup, slow corner, top | slack >= 0 | +0.121 ns (sign-off, unfilled) | +0.474 ns (sign-off, unfilled) |
+| Hold, every corner, top | slack >= 0 | +0.071 ns (sign-off, fast, unfilled) | +0.077 ns (sign-off, fast, unfilled; +0.060 ns with the hand-off views, see "Open items") |
+| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.088 ns (func slow), hold +0.052 ns (func and shift fast) (own, unfilled) | setup +0.507 ns (func slow), hold +0.068 ns (func and shift fast) (own, unfilled; platform Liberty) |
+| Timing with fill (grounded, an upper bound): tile, top and flat | slack >= 0 at every level, mode and corner | **missed at the tile**: func slow setup -0.021 ns at two clocked outputs (`scan_w_out[5]`, `par_index_out[0]`), hold +0.071 ns; top setup +0.273, hold +0.102 ns; flat setup +0.240, hold +0.058 ns (own, `check-fill-timing`) | met: tile setup +0.168, hold +0.061 ns; top setup +0.366, hold +0.102 ns; flat setup +0.352, hold +0.093 ns; typical corner and shift mode too (own, `check-fill-timing`) |
+| Clock insertion delay, block-wide | at most 5.1 ns | 4.955 ns slow (own) | 4.943 ns slow, 5.029 ns with grounded fill (own) |
+| Skew over all register clock pins of both levels | 0.7 ns | 0.492 ns slow, 0.236 ns fast (own) | 0.441 ns slow, 0.252 ns fast; 0.369 and 0.219 ns with grounded fill (own) |
+| Skew over the six tile clock taps | 0.1 ns | 0.023 ns slow (own) | 0.023 ns slow; 0.021 ns with grounded fill (own) |
+| Skew inside a tile | 0.3 ns | 0.235 ns slow (own) | 0.223 ns slow; 0.233 ns with grounded fill (own) |
+| Skew inside the top | 0.45 ns (re-derived in release 1.2) | 0.441 ns slow, 0.230 ns fast (own) | 0.441 ns slow, 0.252 ns fast; 0.336 and 0.219 ns with grounded fill (own) |
+| Top mean against the tiles' mean | within 0.1 ns | 0.034 ns slow, 0.026 ns fast (own) | 0.040 ns slow, 0.019 ns fast; 0.047 and 0.010 ns with grounded fill (own) |
 | Clock-pin slew, typical corner | at most 150 ps | pass at both levels (sign-off clocks) | pass at both levels (sign-off clocks) |
-| Hold buffers | under 8% of cell area | tile 2.76%, top 5.28% (own) | tile 2.91%, top 5.55% (own) |
-| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.040% (VDD) and 0.043% (VSS), top 0.295% (VDD) and 0.305% (VSS) (sign-off) | tile 0.037% (VDD) and 0.042% (VSS), top 0.278% (VDD) and 0.296% (VSS) (sign-off) |
-| Density, every layer that the kit's rules judge, global and in windows | the kit's rules | not checked | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.91% and TopMetal2 25.56% against 35% and 25% |
-| Spare cells | about 1% of each level's logic cells, a group within reach of every logic cell | none | tile 20 groups, 200 cells (1.2%), every logic cell within 176.3 um of a group; top 14 groups, 140 cells (1.8%), within 369.0 um (own, `check-spares`) |
-| Tile utilization (outline fixed from 58%) | 58% | 55.2% placed (own) | 55.7% placed (own) |
-| Top region utilization (outline fixed from 53%) | 53% | 52.3% placed (own) | 52.4% placed (own) |
+| Hold buffers | under 8% of cell area | tile 2.91%, top 5.55% (own) | tile 1.78%, top 5.21% (own) |
+| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.037% (VDD) and 0.042% (VSS), top 0.278% (VDD) and 0.296% (VSS) (sign-off) | tile 0.046% (VDD) and 0.035% (VSS), top 0.273% (VDD) and 0.291% (VSS) (sign-off) |
+| Density, every layer that the kit's rules judge, global and in windows | the kit's rules | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.91% and TopMetal2 25.56% against 35% and 25% | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.54% and TopMetal2 25.56% against 35% and 25%, highest die Metal5 55.23% against 60% |
+| Spare cells | about 1% of each level's logic cells, a group within reach of every logic cell | tile 20 groups, 200 cells (1.2%), every logic cell within 176.3 um of a group; top 14 groups, 140 cells (1.8%), within 369.0 um (own, `check-spares`) | tile 20 groups, 200 cells, every logic cell within 167.1 um of a group; top 14 groups, 140 cells, within 363.9 um (own, `check-spares`) |
+| Tile utilization (outline fixed from 58%) | 58% | 55.7% placed (own) | 55.9% placed (own) |
+| Top region utilization (outline fixed from 53%) | 53% | 52.4% placed (own) | 52.4% placed (own) |
 | Channels between tiles | at most 20 um, crossings within 2 um of the width | 10.08 um, worst crossing 10.92 um (own) | 10.08 um, worst crossing 10.92 um (own) |
-| Every shape, fill included, inside the abstract's outline | both levels | pass, 29 and 40 layers (own, `check-outline` and `make views`) | pass, 37 and 48 layers (own, `check-outline` and `make views`) |
-| DRC and LVS | clean | clean at both levels (sign-off) | clean at both levels, DRC with the density deck (sign-off) |
-| Routing check with the fill in the database | no short, no open | no fill | clean at both levels (sign-off `routing`) |
-| Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off) | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) |
-| Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | within 0.1 ps (`make views`) |
-| Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass, see "Open items") | 26 of 30 (sign-off; pass, see "Open items") |
-| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | not run | all six units proved by induction; a gate-enable mutant fails in each (`make formal`, `runs/formal_gating_1.rst`) |
+| Every shape, fill included, inside the abstract's outline | both levels | pass, 37 and 48 layers (own, `check-outline` and `make views`) | pass, 37 and 48 layers (own, `check-outline`; the views stopped before their own outline check) |
+| DRC and LVS | clean | clean at both levels, DRC with the density deck (sign-off) | clean at both levels, DRC with the density deck (sign-off) |
+| Routing check with the fill in the database | no short, no open | clean at both levels (sign-off `routing`) | clean at both levels (sign-off `routing`) |
+| Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) |
+| Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) |
+| Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass, see "Open items") | 26 of 30 (sign-off; pass) |
+| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | all six units proved by induction; a gate-enable mutant fails in each (`make formal`, `runs/formal_gating_1.rst`) | unchanged RTL; `make formal` passed again, 19 runs |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS | tile PASS; top PASS |
 
 The logic-cell figure of the sign-off (`all_levels_cells`, cells without
-buffers and ties) was 106,084 in release 1.2 and 106,084 in release 1.3,
+buffers and ties) was 106,084 in releases 1.2, 1.3 and 1.4,
 against the estimate of about 111,000 made from synthesis. The placed
 count adds clock buffers, repair and hold buffers, ties and scan, and
 leaves out fill, decap, antenna diodes and spare cells.
+
+## Release 1.4
+
+Release 1.4 signs off the filled macro with every own check passing: the
+tile's outputs are launched by registers beside their pins, the tile flow
+limits transitions so that fill costs little, the clock figures are
+measured with fill and met, and the top's lone SRAM read path is fixed
+(run record `runs/fill_2.rst`, release run `runs/clean_build_7.rst`). Its
+layouts are those of run clean-7, built from commit 5e82598. The following
+table gives the verdict of each level on the databases of run clean-7,
+each run in a folder of its own (`runs/clean7_signoff.txt`).
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `vsa_tile` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `vsa_top` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+The changes of release 1.4:
+
+- Tile outputs at their pins (VSA Specification, section 8.3): every net
+  between a clocked tile output's launching register and its pin keeps
+  within 300 um of the pin. The broadcast registers, which stood in a band
+  at the west side and drove the east-edge outputs across the tile, stand
+  by their pins; loads of a launch net beyond 150 um hang on a branch
+  buffer beside the register; each scan chain ends on the flip-flop
+  nearest its scan output with a local output net. The floorplan check
+  holds the rule and fails on the release 1.3 tile (238 of 386 outputs).
+- Transition limit in the tile flow: 0.75 ns at the slow corner, in the
+  flow's merged mode only, so that repair upsizes drive-1 cells on long
+  nets, where grounded fill cost one path 0.31 ns (run dev-1).
+- Clock figures with fill: `check-fill-timing` runs the own clock checks
+  on the flat extraction unfilled and with grounded fill, at slow and
+  fast, and times the flat netlist at the typical corner too. The top's
+  fill keeps 1.5 um beside clock wires on every signal layer, and the top's
+  tree aims its mean 0.044 ns after the tiles' at slow (0.014 ns at fast),
+  half of what grounded fill moves the tiles later.
+- The top's SRAM capture registers stand in front of their SRAM pins: the
+  fold read `u_fold.read_data[15]` stood 452 um away behind two buffers
+  and set the top's worst setup (+0.121 ns in release 1.3).
+- The top's Metal5 fill keeps 1.0 um between squares, since the faster
+  tile keeps less fill clear and the die's Metal5 reached 60.24% against
+  60% (run dev-2).
+- The flat own checks read the platform's Liberty, as sign-off does (they
+  read the kit's newer revision before), and the tile's abstract states
+  the fill keep-out as the top's does.
+
+![South-west corner of a tile of run clean-7, 130 x 110 um (scripts/layout_image.py; runs/fill_1.rst, section 7): Metal3 wires (solid) and Metal3 fill (hatched squares between them), Activ of the cells, Activ fill along the edges, TopMetal2 fill in the lowest row; the red box holds spare group spare_g00, which the narrower west band moved 9 um west of its place in release 1.3](runs/fill_tile_corner.png)
+
+Density by layer, from sign-off's DRC with the kit's density deck on the
+final GDS of each level (run clean-7; the whole die for the top, the
+tiles' and SRAMs' shapes included). No window of the deck's local rules
+fails at either level.
+
+| Layer | Tile, 1.3 | Tile, 1.4 | Top, 1.3 | Top, 1.4 | Rule (min to max) |
+|---|---|---|---|---|---|
+| Activ | 36.36% | 36.18% | 37.23% | 37.14% | 35 to 55% |
+| GatPoly | 21.88% | 21.87% | 24.01% | 24.02% | at least 15% |
+| Metal1 | 45.86% | 45.99% | 44.26% | 44.34% | 35 to 60% |
+| Metal2 | 35.91% | 35.54% | 41.59% | 40.80% | 35 to 60% |
+| Metal3 | 37.25% | 37.33% | 41.04% | 40.13% | 35 to 60% |
+| Metal4 | 36.21% | 45.89% | 45.80% | 50.70% | 35 to 60% |
+| Metal5 | 37.90% | 53.33% | 52.44% | 55.23% | 35 to 60% |
+| TopMetal1 | 45.17% | 45.17% | 44.81% | 44.81% | 25 to 70% |
+| TopMetal2 | 25.56% | 25.56% | 57.83% | 57.83% | 25 to 70% |
+
+The tile's Metal4 and Metal5 rose because fewer nets of the faster tile
+keep fill clear; the top's Metal5 fill keeps 1.0 um between squares for
+that reason (`runs/fill_2.rst`, section 8).
+
+Timing with fill (`check-fill-timing`, run clean-7): worst slack of each
+level, unfilled as sign-off times it and with every fill shape grounded,
+an upper bound on the fill's capacitance (VSA Specification, section 9.8).
+The check also times each level and the flat netlist at the typical
+corner and in shift mode, and all of them pass.
+
+| Level | Check | Release 1.3, unfilled | Release 1.3, grounded | Release 1.4, unfilled | Release 1.4, grounded |
+|---|---|---|---|---|---|
+| Tile | setup, func slow | +0.0059 ns | -0.0208 ns | +0.1784 ns | +0.1676 ns |
+| Tile | hold, func fast | +0.0656 ns | +0.0710 ns | +0.0630 ns | +0.0608 ns |
+| Top | setup, func slow | +0.1214 ns | +0.2733 ns | +0.4743 ns | +0.3663 ns |
+| Top | hold, func fast | +0.0711 ns | +0.1015 ns | +0.0773 ns | +0.1024 ns |
+| Flat | setup, func slow | +0.0882 ns | +0.2402 ns | +0.5072 ns | +0.3517 ns |
+| Flat | hold, fast (func and shift) | +0.0521 ns | +0.0580 ns | +0.0684 ns | +0.0929 ns |
+
+The release 1.3 flat figures read the kit's Liberty, the release 1.4 ones
+the platform's, as sign-off does. Release 1.3's top and flat setup gained
+0.15 ns with grounded fill because a 2 mm clock leaf net took most of the
+fill's capacitance and delayed the capture clock of the worst path
+(`runs/fill_2.rst`, section 5); in release 1.4 the fill costs setup, as it
+should.
+
+Clock figures on the flat extraction of both levels (`check-fill-timing`,
+run clean-7), at the slow corner with the fast corner in brackets:
+
+| Figure | Limit | Unfilled | Grounded fill |
+|---|---|---|---|
+| Insertion delay, block-wide | 5.1 ns | 4.943 (2.045) ns | 5.029 (2.062) ns |
+| Skew over all register clock pins | 0.7 ns | 0.441 (0.252) ns | 0.369 (0.219) ns |
+| Skew over the six tile taps | 0.1 ns | 0.023 (0.012) ns | 0.021 (0.012) ns |
+| Skew inside a tile | 0.3 ns | 0.223 (0.084) ns | 0.233 (0.084) ns |
+| Skew inside the top | 0.45 ns | 0.441 (0.252) ns | 0.336 (0.219) ns |
+| Top mean against the tiles' mean | 0.1 ns | 0.040 (0.019) ns | 0.047 (0.010) ns |
+
+On the release 1.3 layouts grounded fill took the insertion delay to
+5.269 ns and the distance between the means to 0.136 ns, both over their
+limits; release 1.3 did not measure them with fill.
+
+Workload power by group (sign-off, typical corner):
+
+| Group | Release 1.3 (clean-6) | Release 1.4 (clean-7) |
+|---|---|---|
+| Tile, clock network | 1.928 mW | 1.900 mW |
+| Tile, sequential | 2.687 mW | 2.671 mW |
+| Tile, combinational | 1.224 mW | 1.287 mW |
+| Tile, total | 5.839 mW | 5.858 mW |
+| Top, clock network | 5.10 mW | 4.82 mW |
+| Top, sequential | 4.72 mW | 4.73 mW |
+| Top, combinational | 0.81 mW | 0.74 mW |
+| Macros: six tiles and ten SRAMs | 37.60 mW | 37.71 mW |
+| Whole block | 48.23 mW | 48.01 mW |
+
+The top's decap cells (81,758 in clean-7) are physical cells outside the
+netlist that sign-off's power reads; their leakage, 0.063 mW for 81,527
+cells in release 1.3, was not measured again.
 
 ## Release 1.3
 
@@ -128,8 +253,6 @@ The changes of release 1.3:
   missing group.
 - `make formal` proves the release 1.2 gating equal to release 1.1 in all
   six gated units by induction (VSA Specification, section 8.7).
-
-![South-west corner of a tile of run clean-6, 130 x 110 um (scripts/layout_image.py; runs/fill_1.rst, section 7): Metal3 wires (solid) and Metal3 fill (hatched squares between them), Activ of the cells, Activ fill along the edges, TopMetal2 fill in the lowest row; the red box holds spare group spare_g00](runs/fill_tile_corner.png)
 
 Density by layer, from sign-off's DRC with the kit's density deck on the
 final GDS of each level (run clean-6; the whole die for the top, the
@@ -276,38 +399,46 @@ power less the six tiles):
 
 ## Open items
 
-Release 1.3: both levels are signed off (SIGNOFF PASS), and
-`signoff/pending` holds no row. The following items are open or weak,
-each with its reason.
+Release 1.4: both levels are signed off (SIGNOFF PASS) and every own check
+of `make signoff` passes. `signoff/pending` holds one row, the hand-off
+views' slack comparison. The following items are open or weak, each with
+its reason.
 
-- **Timing with fill at the tile's outputs (missed, after three attempts).**
-  Sign-off's extraction reads no fill, so sign-off's timing is of the
-  unfilled layout. The own check `check-fill-timing` times each level
-  with every fill shape grounded, an upper bound on the fill's effect,
-  and fails at the tile: at the slow corner, func mode, the tile's worst
-  setup goes from +0.006 ns to -0.021 ns, at `scan_w_out[5]` (-0.021 ns)
-  and `par_index_out[0]` (-0.006 ns), both against the tile's own output
-  budget. Every other tile check with fill passes (hold +0.071 ns), and so
-  do the top (setup +0.273, hold +0.102 ns) and the flat timing of both
-  levels, which times the whole paths through those two outputs (setup
-  +0.240, hold +0.058 ns). Three attempts are recorded in
-  `runs/fill_1.rst`: keep-outs round the slow nets on Metal5, then Metal4
-  and Metal5 (the output paths kept losing 0.02 to 0.03 ns); keep-outs on
-  every layer round paths under 0.3 ns, and round the clock nets (at most
-  0.01 ns gained, Metal2 to Metal4 under 35%); and a flow margin of 0.1 ns
-  on the clocked outputs (the tile grew 6,900 um2 and missed setup by
-  0.232 ns at sign-off, Metal4 and Metal5 under 35%). What limits it is
-  the tile's setup slack of +0.006 ns at those outputs against a fill
-  effect of up to 0.027 ns, with the tile's Metal2, Metal3 and Metal4 at
-  35.9%, 37.3% and 36.2% against the minimum of 35%, which leaves little
-  room for wider keep-outs. The figure is an upper bound: floating fill, which is
-  what the GDS holds, couples less. The miss is an own check's, so it has
-  no row in `signoff/pending`: that file lists sign-off items, and
-  sign-off's slack check, on the unfilled layout, passes, so a row there
-  would cover nothing.
-- **Thin margins.** Tile setup +0.006 ns and top hold +0.071 ns at
-  sign-off; tile Metal2 at 35.91% and TopMetal2 at 25.56% against 35% and
-  25%. A change to the tile's routing or fill can break either.
+- **The hand-off views do not repeat the top's hold (missed, no attempt
+  yet).** `make views` reads the top alone with the handed-off views and
+  gets hold +0.0604 ns at fast and +0.3221 ns at slow against sign-off's
+  +0.0773 and +0.2791 ns, on the path `u_tile_0/ret_data_out[1]` into
+  `boundary_ret_data[1]` (`runs/clean_build_7.rst`, section 6). The tile
+  views that the top's flow and sign-off read are written from the tile
+  flow's extraction at nominal capacitance for every corner; the hand-off
+  writes the tile's Liberty from an extraction with sign-off's corner
+  scaling (0.88 at fast, 1.12 at slow), whose clock-to-output at that pin
+  is 14 ps shorter at fast. The top's sign-off is therefore about 17 ps
+  optimistic on hold through tile outputs at fast; the own flat timing,
+  which reads the tile's netlist with sign-off's scaled extraction, gives
+  +0.068 ns. The fix is to write the tile's flow views from the same
+  corner-scaled extraction and rebuild the top; it was not made in this
+  release. The item is the row `make-views` of `signoff/pending`.
+- **Branch buffers instead of duplicated registers.** The broadcast
+  registers that launch tile outputs also feed the parameter registers of
+  all six elements. Duplicating the 232 of them would add 1,392
+  flip-flops over the six tiles, with their clock leaves and scan, where
+  release 1.3 left 500 cells under the limit of 135,000 (release 1.4
+  leaves 1,392). A branch buffer beside each register carries the far
+  loads instead, which keeps them off the launch net as a duplicate would
+  (`runs/fill_2.rst`, section 2.3); the RTL is unchanged.
+- **Thin margins.** The top's register spread is 0.441 ns at slow against
+  its share of 0.45 ns; the top's hold is +0.077 ns at sign-off and
+  +0.060 ns with the hand-off views; the tile's Metal2 is at 35.54% and
+  its TopMetal2 at 25.56% against 35% and 25%. The clock balance lands the
+  top's mean 0.040 ns after the tiles' unfilled and 0.047 ns before them
+  with grounded fill, in a window of about 0.11 ns at slow; the shift that
+  it assumes from placement to routing is the mean of earlier runs, and
+  runs dev-1 to dev-4 put it between +0.177 and +0.246 ns at slow.
+- **The recorded figures are dev-2's.** `runs/signoff.csv`, against which
+  sign-off's record check compares, holds run dev-2's figures of both
+  levels; clean-7's lie within the check's 2% (top setup +0.474 against
+  +0.447 ns recorded).
 - **The top's mutant draw follows the speed of the machine.** It passed
   again (26 of 30). The draw follows the RTL and is the same as in run
   top-r17 (4e8f119): survivors 1, 15, 25 and 27, with 9 and 28 set aside
@@ -331,17 +462,17 @@ each with its reason.
   release 1.1 copied the SRAM output in every cycle. With scan enable high
   every gate is open, and the units load in cycles where release 1.1 held
   (`runs/formal_gating_1.rst`, section "Not covered").
-- **Sign-off's drop check found a supply strap cut only at the top's
-  sign-off.** The top's grid generator cut the first VDD strap short of
-  the tiles next to the tile abstract's lowest TopMetal2 fill row, and only
-  sign-off's `ir` check, which needs a wire under each feed point, showed
-  it (run rec-6). The fill rows keep 5 um from the straps now; no own
-  check compares the top's straps with the floorplan's plan.
+- **No own check compares the top's straps with the plan.** In release
+  1.3 the top's grid generator cut a VDD strap short of the tiles, and only
+  sign-off's `ir` check showed it (run rec-6).
+- **Decap leakage not measured again.** The top's 81,758 decap cells lie
+  outside the netlist that sign-off's power reads; release 1.3 measured
+  0.063 mW for 81,527 of them.
 
 Weaknesses kept from release 1.2:
 
-- Hold at the fast corner is thin at the top: +0.071 ns at sign-off and
-  +0.052 ns in the flat timing, against the flow's repair margin of
+- Hold at the fast corner is thin at the top: +0.077 ns at sign-off and
+  +0.068 ns in the flat timing (release 1.4), against the flow's repair margin of
   0.13 ns. The flow's estimate reads the gate pads' skew more kindly than
   the extracted layout, which the branch-crossing hold uncertainty of
   `flow/top/post_cts.tcl` only partly covers.
@@ -390,16 +521,14 @@ length of its straps; release 1.1 replaces it.
 ## Rebuilding
 
 To rebuild and hand off from a clean checkout, link `build/` to an empty
-folder and run the following commands. For release 1.3 the first took
-1 h 56 min on 14 cores, on a machine that other runs shared, and the
-second 5 min (run clean-6; the top's DRC with the density rules alone
-took 36 minutes); release 1.2 took 1 h 13 min and 4 min (run clean-4), and
-release 1.1, on a slower machine, about three hours and ten minutes on
-eight cores (run clean-3). `make signoff` ends with exit status 2 while
-the own check `check-fill-timing` misses at the tile (section "Open
-items"); both sign-off runs before it pass. The flows pin their own thread
-counts (six for the tile, eight for the top), so `CORES` changes the
-sign-off's and the views' parallelism but not the layouts.
+folder and run the following commands. For release 1.4 the first took
+1 h 38 min on 14 cores, on a machine that other runs shared, and ended
+with exit status 0; the second took 4 min and ended with exit status 2 at
+the top's slack comparison (run clean-7, section "Open items"). Release 1.3
+took 1 h 56 min and 5 min (run clean-6), release 1.2 1 h 13 min and 4 min
+(run clean-4). The flows pin their own thread counts (six for the tile,
+eight for the top), so `CORES` changes the sign-off's and the views'
+parallelism but not the layouts.
 
     make signoff CORES=14
     make views CORES=8
@@ -443,6 +572,6 @@ changes.
 | `make pin-tables` | the Pin order documents from the hand-off abstracts |
 | `make formal` | the proofs of `tests/formal`: two mutants, and the six gated units of release 1.2 against release 1.1 with a failing gate-enable mutant for each (19 runs, 185 s on three threads; needs commit 164aef7 in the clone) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks (`scripts/checks.mk`) |
-| `make checks` | the project's own checks on the signed-off databases, four side by side (`CHECK_JOBS`): four-state outputs, scan shift, flat timing, clock tree, hold area, channels, floorplans, cell count, outline, `check-spares` (every spare cell by name, group and place in `build/scripts/spares/LEVEL.txt`; fails on a missing group) and `check-fill-timing` (each level and the flat timing unfilled and with grounded fill) |
+| `make checks` | the project's own checks on the signed-off databases, four side by side (`CHECK_JOBS`): four-state outputs, scan shift, flat timing, clock tree, hold area, channels, floorplans, cell count, outline, `check-spares` (every spare cell by name, group and place in `build/scripts/spares/LEVEL.txt`; fails on a missing group) and `check-fill-timing` (each level and the flat timing at the slow, typical and fast corners, unfilled and with grounded fill, and the clock checks of the flat extraction both ways); `check-floorplans` holds each clocked tile output within 300 um of its launching register |
 | `klayout -zz ... -r scripts/layout_image.py` | the layout pictures of `runs/` from a final GDS (command lines in `runs/fill_1.rst`) |
 | `$PYTHON_EXE scripts/edge_distances.py GDS TOPCELL DEF` | the distance from each edge of the outline to the nearest shape of each layer (VSA Integration Notes, section 2.3) |
