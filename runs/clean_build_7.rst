@@ -228,3 +228,7 @@ all 19 runs gave their expected verdicts. The RTL and ``tests/formal`` are
 the same at 5e82598. The tile corner picture ``fill_tile_corner.png`` was
 redrawn from this run's final GDS (``fill_1.rst``, section 7).
 
+CI (``.ci/run``) ran from a clean clone of 06ec394, the commit that lands
+this record with every input of the release run unchanged, with an empty
+HOME and a stripped environment (``env -i``): it passed in 6 min 28 s, the
+tile's floorplan check with its launch rule among its steps.
