@@ -947,7 +947,9 @@ its state now.
        of the top's flow and sign-off are written from nominal extraction
        and the hand-off's from sign-off's corner-scaled extraction.
      - Top hold +0.0604 ns with the hand-off views against +0.0773 ns at
-       sign-off and +0.068 ns flat (clean-7)
+       sign-off and +0.068 ns flat (clean-7); views from the scaled
+       extraction repeat every slack, but the top's spread then misses its
+       share by 1 ps (dev-5)
    * - Spare cells
      - Done in release 1.3: 20 groups in each tile and 14 in the top, each
        of ten cells, for metal-only changes (section 2.6).

@@ -211,7 +211,8 @@ scaled extraction, gives +0.068 ns at fast, close to the hand-off's
 figure. Every figure stays positive, but the tile views that the top was
 built and signed off with are 14 to 17 ps optimistic for hold through tile
 outputs at fast. The miss stands in ``signoff/pending`` (``make-views``)
-and in the README's open items. Release 1.3's views had the same source,
+and in the README's open items, with one attempt at its cause after this
+run (``fill_2.rst``, section 10). Release 1.3's views had the same source,
 and its top's worst hold path did not pass through a tile output.
 
 The views stopped at the comparison, so ``make views`` did not run its

@@ -400,3 +400,39 @@ before them with grounded fill, against an expected +0.035 and -0.053 ns.
 At the fast corner the distance is 0.019 and 0.010 ns. The top's setup at
 func slow is +0.474 ns and its hold at fast +0.077 ns on sign-off's
 extraction.
+
+10. Tile views for the top
+==========================
+
+The release run clean-7 passed every check of ``make signoff``, but
+``make views`` found the top's hold with the handed-off views 17 ps below
+sign-off's at fast (+0.0604 against +0.0773 ns) and 43 ps above it at slow,
+on the path ``u_tile_0/ret_data_out[1]`` into ``boundary_ret_data[1]``
+(``clean_build_7.rst``, section 6). The tile's views for the top were
+written from the flow's extraction at nominal capacitance for every
+corner, and the hand-off's from an extraction with sign-off's capacitance
+scale of each corner. Release 1.3's views had the same source, but no path
+through a tile output set the top's worst hold then.
+
+The tile's views are now written from the hand-off's extraction, one file a
+corner (7fd84d8). On the tile of dev-2 and clean-7 the new fast view gives
+``ret_data_out[1]`` 0.72343 ns into 1 fF, against 0.73739 ns before and
+0.72341 ns in the hand-off's Liberty; the slow view equals the hand-off's.
+Expected: the top rebuilt over these views reads the hold that the
+hand-off reads, and ``make views`` repeats every slack of both levels.
+
+Run dev-5 rebuilt the top at 7fd84d8 over the new views of dev-2's tile
+and ran sign-off's parasitics, slack and clocks checks, the hand-off
+(``make handoff``) and ``check-fill-timing`` at the top. Sign-off read the
+top's setup at +0.598 ns and its hold at fast at +0.079 ns, and the
+hand-off repeated every one of the 24 slack figures of both levels within
+0.1 ps. The fill check, however, failed on one clock figure::
+
+    slow   top skew             0.45     0.451     0.353   -0.098  over unfilled
+
+The spread of the top's registers at slow rose from 0.441 to 0.451 ns
+against its share of 0.45 ns, and the top's mean landed 0.076 ns after the
+tiles' unfilled (0.003 ns with grounded fill). The views fix is therefore
+not in a release: the top's register spread needs margin first. Every
+other figure of dev-5 met, insertion 4.991 ns unfilled and 5.037 ns with
+grounded fill.

@@ -68,6 +68,7 @@ dev-3     top    cbfc9d9   sign-off, part   +0.483 s  -         +0.084 s  0     
 dev-4     top    5e82598   sign-off, part   +0.474 s  -         +0.077 s  0         -      -                fill_2.rst
 clean-7   tile   5e82598   sign-off, PASS   +0.178 s  0.000     +0.063 s  0         0      317,103 (55.9%)  clean_build_7.rst
 clean-7   top    5e82598   sign-off, PASS   +0.474 s  0.000     +0.077 s  0         0      324,306 (52.4%)  clean_build_7.rst
+dev-5     top    7fd84d8   sign-off, part   +0.598 s  -         +0.079 s  0         -      -                fill_2.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -95,7 +96,8 @@ figures had moved. Dev-2 built both levels from an empty build folder at
 the die's Metal5 maximum (one DRC item), and its fill was then redone with
 the Metal5 spacing of 6d03f92 for the own checks. Dev-3 and dev-4 rebuilt
 the top alone over dev-2's tile and ran sign-off's parasitics, slack and
-clocks checks and ``check-fill-timing``.
+clocks checks and ``check-fill-timing``; dev-5 did the same over dev-2's
+tile with views rewritten at 7fd84d8, and ran the hand-off.
 
 Other records
 =============

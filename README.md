@@ -33,7 +33,9 @@ release 1.3 (run clean-6, f4747b0, `runs/clean_build_6.rst`) and release
   `make signoff` ended with exit status 0. `make views` then failed its
   slack comparison at the top, on hold through a tile output (hand-off
   +0.060 ns against sign-off's +0.077 ns at fast), which stands in
-  `signoff/pending` and in section "Open items".
+  `signoff/pending` and in section "Open items". The commits after
+  5e82598 change no input of a flow stage: the tile views change tried at
+  7fd84d8 is reverted at 763960e.
 
 ## Targets and measured results
 
@@ -404,8 +406,8 @@ of `make signoff` passes. `signoff/pending` holds one row, the hand-off
 views' slack comparison. The following items are open or weak, each with
 its reason.
 
-- **The hand-off views do not repeat the top's hold (missed, no attempt
-  yet).** `make views` reads the top alone with the handed-off views and
+- **The hand-off views do not repeat the top's hold (missed, one
+  attempt).** `make views` reads the top alone with the handed-off views and
   gets hold +0.0604 ns at fast and +0.3221 ns at slow against sign-off's
   +0.0773 and +0.2791 ns, on the path `u_tile_0/ret_data_out[1]` into
   `boundary_ret_data[1]` (`runs/clean_build_7.rst`, section 6). The tile
@@ -416,9 +418,13 @@ its reason.
   is 14 ps shorter at fast. The top's sign-off is therefore about 17 ps
   optimistic on hold through tile outputs at fast; the own flat timing,
   which reads the tile's netlist with sign-off's scaled extraction, gives
-  +0.068 ns. The fix is to write the tile's flow views from the same
-  corner-scaled extraction and rebuild the top; it was not made in this
-  release. The item is the row `make-views` of `signoff/pending`.
+  +0.068 ns. One attempt is recorded (`runs/fill_2.rst`, section 10):
+  with the tile's views written from the hand-off's extraction (7fd84d8)
+  the top rebuilt over them (run dev-5) repeats every slack in the
+  hand-off within 0.1 ps, hold +0.079 ns at fast, but its registers spread
+  0.451 ns at slow against the top's share of 0.45 ns. The change is
+  reverted at the head (763960e) until the top's spread has margin. The
+  item is the row `make-views` of `signoff/pending`.
 - **Branch buffers instead of duplicated registers.** The broadcast
   registers that launch tile outputs also feed the parameter registers of
   all six elements. Duplicating the 232 of them would add 1,392
