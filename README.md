@@ -89,8 +89,9 @@ leaves out fill, decap, antenna diodes and spare cells.
 
 ## Release 1.4
 
-Release 1.4 signs off the filled macro with every own check passing: the
-tile's outputs are launched by registers beside their pins, the tile flow
+Release 1.4 signs off the filled macro with every own check of `make
+signoff` passing, though its hand-off views miss the top's hold by 17 ps
+(section "Open items"): the tile's outputs are launched by registers beside their pins, the tile flow
 limits transitions so that fill costs little, the clock figures are
 measured with fill and met, and the top's lone SRAM read path is fixed
 (run record `runs/fill_2.rst`, release run `runs/clean_build_7.rst`). Its
