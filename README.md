@@ -78,7 +78,7 @@ figure from run clean-6 (f4747b0), unless the row says otherwise.
 | Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) |
 | Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) |
 | Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass, see "Open items") | 26 of 30 (sign-off; pass) |
-| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | all six units proved by induction; a gate-enable mutant fails in each (`make formal`, `runs/formal_gating_1.rst`) | unchanged RTL; `make formal` passed again, 19 runs |
+| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | all six units proved by induction; a gate-enable mutant fails in each (`make formal`, `runs/formal_gating_1.rst`) | RTL unchanged since release 1.3; `make formal` passed again, 19 runs (working checkout at 29a55e9, same RTL and proofs as 5e82598) |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS | tile PASS; top PASS |
 
 The logic-cell figure of the sign-off (`all_levels_cells`, cells without
