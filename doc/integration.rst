@@ -513,7 +513,7 @@ in the VSA Specification, section 6.3.
 Reset          Minimum low time                    In mode func    Source
 =============  ==================================  ==============  ===============
 ``rst_n``      4 ``clk`` and 3 ``reg_clk`` cycles  60 ns           specification
-``reg_rst_n``  4 ``reg_clk`` and 3 ``clk`` cycles  80 ns           specification
+``reg_rst_n``  4 ``reg_clk`` and 5 ``clk`` cycles  80 ns           specification
 =============  ==================================  ==============  ===============
 
 The following table gives what each reset does alone. The VSA Interface,

@@ -173,13 +173,14 @@ The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 The request crosses into the core domain and the acknowledge crosses back,
 each through a two-stage synchronizer. With the core out of reset,
 ``reg_ack`` rises at the sixth or seventh rising edge of ``reg_clk``,
-counted from the first edge that samples ``reg_req`` high (VSA
-Specification, section 4.4). The host needs no fixed count, because it waits
-for ``reg_ack``. ``reg_rdata`` is
-defined only while ``reg_ack`` is high in a read, and it is undefined before
-the first read completes and during writes. A write takes effect in the core
-before ``reg_ack`` rises, and a read samples the core in one core cycle
-before ``reg_ack`` rises.
+counted from the first edge that samples ``reg_req`` high, or, for a request
+raised in the first three ``reg_clk`` cycles after ``reg_rst_n`` rises, at
+the sixth to tenth (VSA Specification, section 4.4). The host needs no fixed
+count, because it waits for ``reg_ack``. ``reg_rdata`` is defined only while
+``reg_ack`` is high in a read, and it is undefined before the first read
+completes and during writes. A write takes effect in the core before
+``reg_ack`` rises, and a read samples the core in one core cycle before
+``reg_ack`` rises.
 
 4.2 Register map
 ----------------
@@ -327,9 +328,10 @@ or the scoring of its last sequence
 ``hit_ready`` is low and the batch being scored    The batch stops before the residue that closes the sequence
 needs a hit credit that no waiting record frees    (VSA Specification, section 5.2). STATUS.busy stays 1 and
                                                    STATUS.occupancy reads the records held, 16 when the FIFO is
-                                                   full. The other batch buffer takes the next batch, the word
-                                                   registers take two more words, and ``res_ready`` then stays
-                                                   low until a record is accepted.
+                                                   full. The other batch buffer takes the next batch that holds a
+                                                   residue. Empty batches before it are dropped. The word
+                                                   registers take the next two words, of one batch or two, and
+                                                   ``res_ready`` then stays low until a record is accepted.
 ``hit_ready`` is low and the last sequence of the  STATUS.busy falls and BATCH_COUNT counts the batch while its
 last batch in progress is scored                   records wait in the hit FIFO. Writes are accepted again. They
                                                    change no waiting record, and the records leave ahead of those
@@ -348,8 +350,9 @@ low (``words_taken_with_hits_held``).
 Each reset is asserted asynchronously and may be asserted in any cycle. The
 minimum low time of each reset and its derivation are given in the VSA
 Specification, section 6.3. Both clocks must run during a reset, and both
-resets may be asserted together. The following table gives what is seen at
-the ports during and after each reset.
+resets may be asserted together. Outside a reset, either clock may be
+stopped and restarted, and a register transfer waits for it. The following
+table gives what is seen at the ports during and after each reset.
 
 ===================================================  ================================================================
 Case                                                 Outcome
@@ -360,7 +363,8 @@ Case                                                 Outcome
 Batches, hits and counters at ``rst_n``              Both batch buffers are emptied, the hit FIFO is emptied, the
                                                      registers return to their reset values and the batch number
                                                      restarts at 0. Hits still in the FIFO are lost.
-``reg_ack`` during ``reg_rst_n``                     Low. No request is taken during the reset.
+``reg_ack`` during ``reg_rst_n``                     Low. No request is taken during the reset. A request held high
+                                                     through the reset is taken after it as a new transfer.
 Core state at ``reg_rst_n`` alone                    Unchanged. The streams continue.
 Register request raised while only the core is in    Waits and is performed after the core reset ends. A read
 reset                                                returns the value after the reset.

@@ -219,39 +219,44 @@ bubbles up to that length.
 
     F + G >= A + T_ret + T_read
 
-Here A is the array length, from PE 0's code register to the last PE's
-state registers, which is 36 + 1 = 37 cycles. T_ret is the return latency
-from the last PE's state registers to the cycle in which the fold buffer's
-write inputs hold the value (it is written at the end of that cycle).
-T_read is the fold buffer's read latency, from the cycle in which its read
-inputs hold the address to PE 0's state register, which includes the SRAM
-access and the capture flip-flops at its pins. With 41 slots the read and
-the write meet on one word in one cycle, and the next fold starts from
-stale scores, which the testbench's folds run shows at every batch length
-from 1 to 60.
+Here A is the array length, from PE 0's code register to the last PE's state
+registers, which is P + 1 cycles for P PEs (37 with 36). T_ret is the return
+latency from the last PE's state registers to the cycle in which the fold
+buffer's write inputs hold the value (it is written at the end of that
+cycle). T_read is the fold buffer's read latency, from the cycle in which
+its read inputs hold the address to PE 0's state register, which includes
+the SRAM access and the capture flip-flops at its pins. With 41 slots the
+read and the write meet on one word in one cycle, and the next fold starts
+from stale scores, which the testbench's folds run shows at every batch
+length from 1 to 60.
 
 4.4 Top-level latencies
 -----------------------
 
 The latencies in the following table are set by the RTL of the top level.
+P is the number of PEs (section 11), and the cycle counts are for P = 36.
 The figures were measured on the RTL with probes at the units' registers and
 are confirmed at the ports by the testbench.
 
-==========================================================  ========================  ================
-Latency                                                     Formula                   Cycles
-==========================================================  ========================  ================
-Array length A, PE 0 code register to last PE state         36 + 1                    37
-Return latency T_ret, last PE state to fold buffer write                              8
-Fold buffer read latency T_read, address to PE 0 state                                3
-Minimum fold length F_min, gap excluded                     A + T_ret + T_read - G    42
-Fold gap G                                                  NUM_TILES                 6
-Broadcast, loader SRAM read to ``u_tile_0`` register                                  4
-Last word of a batch accepted to its first residue at PE 0  idle array                20
-Hit credit round trip T_hit, issue to reuse of a credit     ``hit_ready`` high        57
-Last residue of a sequence at PE 0 to ``hit_valid``         empty FIFO                49
-``rst_n`` rising to ``res_ready`` allowed                   MODEL_LEN not 0           11
-Register access, ``reg_req`` rising to ``reg_ack`` rising   ``reg_clk`` cycles        6 to 7
-==========================================================  ========================  ================
+==========================================================  ==================================  ==========
+Latency                                                     Formula or condition                Cycles
+==========================================================  ==================================  ==========
+Array length A, PE 0 code register to last PE state         P + 1                               37
+Return latency T_ret, last PE state to fold buffer write                                        8
+Fold buffer read latency T_read, address to PE 0 state                                          3
+Minimum fold length F_min, gap excluded                     A + T_ret + T_read - G = P + 6      42
+Fold gap G                                                  NUM_TILES                           6
+Broadcast, loader SRAM read to ``u_tile_0`` register                                            4
+Last word of a batch accepted to its first residue at PE 0  Idle array; 20 for a last word of   15 to 20
+                                                            eight present residues
+Hit credit round trip T_hit, issue to reuse of a credit     P + 21, ``hit_ready`` high          57
+Last residue of a sequence at PE 0 to ``hit_valid``         P + 13, empty FIFO                  49
+``rst_n`` rising to ``res_ready`` allowed                   MODEL_LEN not 0                     11
+Register access, ``reg_req`` rising to ``reg_ack`` rising   ``reg_clk`` cycles; 6 to 10 for a   6 to 7
+                                                            request raised in the first three
+                                                            ``reg_clk`` cycles after
+                                                            ``reg_rst_n`` rises
+==========================================================  ==================================  ==========
 
 4.5 Throughput
 --------------
@@ -272,13 +277,14 @@ the ports (section 5.3).
 
 A residue word carries eight slots. The feeder removes absent slots before
 the batch buffer, so only present residues count toward the batch limit of
-1,024. The word that carries ``res_last`` ends the batch, and its own
-present slots belong to it. A sequence never spans two batches. The feeder
-sets the start flag on the first present residue of every batch, whether or
-not the stream carried it, so no state crosses a batch boundary. Residues
-past the 1,024th are dropped, and a batch without a present residue is
-dropped whole. The rules at these limits are given in the VSA Interface,
-section 2.3.
+1,024. The feeder writes two present residues per cycle, so the stream takes
+a word of eight present residues every four cycles. The word that carries
+``res_last`` ends the batch, and its own present slots belong to it. A
+sequence never spans two batches. The feeder sets the start flag on the
+first present residue of every batch, whether or not the stream carried it,
+so no state crosses a batch boundary. Residues past the 1,024th are dropped,
+and a batch without a present residue is dropped whole. The rules at these
+limits are given in the VSA Interface, section 2.3.
 
 A batch is scored only once all of its words have been accepted. While one
 buffer is scored the other can be filled, so the stream is idle only when
@@ -298,13 +304,13 @@ is lost, and all 16 entries can fill while ``hit_ready`` is low. A
 reservation is released when the sequence is scored below the threshold or
 its hit is accepted. A credit taken by a residue issued in cycle N can be
 taken again by a residue issued in cycle N + T_hit at the earliest, with
-T_hit = 57.
+T_hit = P + 21 (57 with 36 PEs, section 4.4).
 
 With ``hit_ready`` high, the array runs at full rate while every 16
-consecutive sequences hold at least 64 residues, which means sequences that
-average four residues or more. This holds for any round trip of up to 64
-cycles, which covers T_hit. Shorter sequences are throttled by bubbles and
-are never lost. Earlier folds take no credits.
+consecutive sequences hold at least max(64, T_hit) residues: 64 for 24 to
+36 PEs, which means sequences that average four residues or more, and 69 for
+48. Shorter sequences are throttled by bubbles and are never lost. Earlier
+folds take no credits.
 
 5.3 Throughput measurement
 --------------------------
@@ -375,7 +381,7 @@ A reset must last long enough for every clock, pipeline and handshake that it
 clears. A level that a two-stage synchronizer samples is certain to be
 captured at two successive edges when it lasts three periods of the sampling
 clock, whatever its phase. The minimum lengths in the following table follow
-from that rule.
+from that rule and from the register handshake.
 
 =====================  ==================  =================================================================
 Reset                  Minimum low time    Reason
@@ -383,23 +389,27 @@ Reset                  Minimum low time    Reason
 ``rst_n``              4 ``clk`` cycles    Two edges load zeros into the core's reset synchronizer, one edge
                                            lets every clock-gate latch and SRAM enable take its cleared value,
                                            and one more covers the phase of the assertion. The tile release
-                                           stages clear asynchronously, one after the other, within a period.
+                                           stages clear asynchronously, one after the other, and an
+                                           assertion reaches every register within two periods.
 ``rst_n``              3 ``reg_clk``       The register domain must see the core reset through its
                        cycles              synchronizer and lower its request level before the core's
                                            request synchronizer is released.
 ``reg_rst_n``          4 ``reg_clk``       Same rule as for the core, in the register domain.
                        cycles
-``reg_rst_n``          3 ``clk`` cycles    The core must see the request level low, so that a stale
-                                           acknowledge falls before the register domain leaves reset.
+``reg_rst_n``          5 ``clk`` cycles    An access that the core's request synchronizer has already taken
+                                           is performed and acknowledged within five ``clk`` cycles, before
+                                           the register domain leaves reset, which then waits for that
+                                           acknowledge to fall.
 =====================  ==================  =================================================================
 
 In mode func this gives at least 60 ns for ``rst_n`` (three ``reg_clk``
-cycles exceed four ``clk`` cycles) and 80 ns for ``reg_rst_n``. Both clocks
-must run during a reset. Both resets may be asserted together, and either
-may be asserted in any cycle of a transfer. ``res_ready`` can rise at most
-16 ``clk`` cycles after ``rst_n`` rises, which covers the two synchronizer
-stages, the six tile release stages and the cycles the feeder needs before
-it can take a word.
+cycles exceed four ``clk`` cycles) and 80 ns for ``reg_rst_n`` (four
+``reg_clk`` cycles exceed five ``clk`` cycles). Both clocks must run during
+a reset. Both resets may be asserted together, and either may be asserted in
+any cycle of a transfer. ``res_ready`` can rise at most 16 ``clk`` cycles
+after ``rst_n`` rises, which covers the two synchronizer stages, the six
+tile release stages and the cycles the feeder needs before it can take a
+word.
 
 6.4 Test mode
 -------------
@@ -454,16 +464,28 @@ Clock        Mode func     Mode shift    Setup uncertainty  Hold uncertainty
 ``reg_clk``  20 ns         40 ns         0.6 ns             0.05 ns
 ===========  ============  ============  =================  =================
 
+Either clock may run below its func rate, at any ratio to the other. The
+reset lengths of section 6.3 then apply in cycles of each clock, and the
+cycle counts of section 4.4 and of the VSA Interface, section 4.1, are those
+at the func rates.
+
 Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners, with 5% on-chip variation. Paths between the two clocks pass
 only through ``vsa_sync`` synchronizers or from holding registers that the
 handshake keeps stable. Those paths are limited to one ``clk`` period of
 data-path delay, which is far less than the two synchronizer cycles that
 separate a write of a holding register from its use. The reset ports are
-limited to one ``clk`` period from the port, so that every assertion lands
-within a cycle, and their release is timed at the synchronizers. These are
-the only timing exceptions, and no path between two registers of one clock
-has one.
+limited from the port to every register to two ``clk`` periods (17.02 ns) in
+mode func, half the four ``clk`` cycles of the shortest core reset, and to
+one period in mode shift, with no hold check, and their release is timed at
+the synchronizers. A tile's reset inputs ``rst_n_in`` and ``rst_port_n_in``
+are limited to the tile's input budget, 2.0 ns in mode func and 30% of the
+period in mode shift, with no hold check, because at the tile's own level
+they come from another tile or the top without a common launch edge. In the
+assembled block a tile's ``rst_n_in`` comes from the previous tile's release
+flip-flop, a path between two ``clk`` registers, and the flat timing of both
+levels times it with neither exception. These are the only timing exceptions
+of modes func and shift.
 
 8.2 Port budgets
 ----------------

@@ -266,6 +266,20 @@ class HeldHits(unittest.TestCase):
         assert words_taken_with_hits_held(batches, model.threshold) == 5 + 13 + 2
         assert words_taken_with_hits_held(batches[1:], model.threshold) == 13 + 8
         assert words_taken_with_hits_held(batches, 32767) == 5 + 13 + 8
+        # The word registers take the next two words, of one batch or two
+        single = sequences_to_words([[1, 1]])
+        one_word = (len(single), model.score_batch(single))
+        assert one_word[0] == 1
+        spread = batches[:2] + [one_word, batches[2]]
+        assert words_taken_with_hits_held(spread, model.threshold) == 5 + 13 + 1 + 1
+        # An empty batch is taken whole, with no batch buffer
+        empty = (3, model.score_batch([0, 0, 0]))
+        assert empty[1] is None
+        assert words_taken_with_hits_held([empty] + batches, model.threshold) == 3 + 5 + 13 + 2
+        assert words_taken_with_hits_held(batches[:1] + [empty] + batches[1:],
+                                          model.threshold) == 5 + 3 + 13 + 2
+        assert words_taken_with_hits_held(batches[:1] + [empty, empty],
+                                          model.threshold) == 5 + 3 + 3
 
 
 if __name__ == "__main__":

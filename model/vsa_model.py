@@ -446,18 +446,28 @@ def credit_stall(result, threshold, space=HIT_FIFO_DEPTH):
 
 def words_taken_with_hits_held(batches, threshold):
     """Number of residue words that an idle block takes when hit_ready stays
-    low. `batches` holds (words, result) for each batch in stream order.
+    low. `batches` holds (words, result) for each batch in stream order, with
+    result None for an empty batch.
 
     Batches are scored one after the other until one stalls on its credits.
-    The other batch buffer then takes the next batch, and the word registers
-    take two more words.
+    An empty batch is taken whole and needs no batch buffer. After the stall
+    the other batch buffer takes the words up to and including the next batch
+    that holds a residue, and the word registers take the next two words, of
+    one batch or two.
     """
     space = HIT_FIFO_DEPTH
     taken = 0
     for index, (words, result) in enumerate(batches):
         taken += words
+        if result is None:
+            continue
         if credit_stall(result, threshold, space) is not None:
-            rest = [count for count, _ in batches[index + 1:]]
-            return taken + sum(rest[:1]) + min(WORDS_PAST_FULL, sum(rest[1:2]))
+            rest = batches[index + 1:]
+            for place, (count, later) in enumerate(rest):
+                taken += count
+                if later is not None:
+                    after = sum(count for count, _ in rest[place + 1:])
+                    return taken + min(WORDS_PAST_FULL, after)
+            return taken
         space -= len(result.hits)
     return taken

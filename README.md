@@ -472,6 +472,12 @@ its reason.
 - **No own check compares the top's straps with the plan.** In release
   1.3 the top's grid generator cut a VDD strap short of the tiles, and only
   sign-off's `ir` check showed it (run rec-6).
+- **The bench holds the register reset by the former minimum.** The
+  bench, a file under the sign-off's lock, holds `reg_rst_n` low for the
+  greater of 4 `reg_clk` and 3 `clk` cycles, where the VSA Specification,
+  section 6.3, now gives 4 `reg_clk` and 5 `clk` cycles. At the bench's
+  clocks (8.51 ns and 20 ns) both give 80 ns; they differ only for `clk`
+  periods above 16 ns, which no bench run uses.
 - **Decap leakage not measured again.** The top's 81,758 decap cells lie
   outside the netlist that sign-off's power reads; release 1.3 measured
   0.063 mW for 81,527 of them.
