@@ -1,34 +1,63 @@
 # ==============================================================================
 # antenna.tcl
-# Antenna diodes at gates that the tiles drive
+# Antenna diodes at the hardened blocks' pins and at the gates they drive
 # ==============================================================================
 
-# The tile's abstract carries no antenna values, so the router's check sees
-# no diffusion on a net that a tile drives. Each top-level gate on such a
-# net gets a diode beside it. Nets into a tile need none here, since the
-# tile puts diodes at its own inputs.
-set block  [ord::get_db_block]
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set core   [$block getCoreArea]
-set x_high [expr {[$core xMax] - [$diode getWidth]}]
-set y_high [expr {[$core yMax] - [$diode getHeight]}]
+# The router's antenna check sees neither the metal nor the gates inside a
+# hardened block, and a driver or diode protects only the metal that joins
+# it, so the top places diodes where its wires meet a block:
+#  - beside each input pin of an SRAM, tied pins included, since the
+#    SRAM's own wire from the pin to its gate takes up to 41% of the limit
+#    of 200 (ADDR[7] of the two-port SRAM: 16.38 um2 of Metal2 over
+#    0.2009 um2 of gate, a ratio of 82.4 in the SRAM's abstract) and the
+#    top's wire to the pin adds the rest; the diode stands since placement
+#    (place.tcl) outside the SRAM's keep-out ring, straight across from the
+#    pin's Metal2 escape, and joins the pin's net here;
+#  - beside each top-level gate that a tile or SRAM output drives, since the
+#    driver inside the block joins the top's wire only through the pin;
+#  - at the top's own ports, as the tile does at its ports, since the top is
+#    a hardened block of the chip: beside each input pin (since placement),
+#    beside each gate that an input reaches, and beside each output's driver.
+# The tile puts diodes beside its own input pins and the gates they reach
+# (flow/tile/antenna.tcl); the channels between the tiles hold no rows.
+# Each gate's diode takes the free sites nearest to the gate
+# (flow/common/diodes.tcl), so no placed cell or clock buffer moves.
+source $::env(REPO_ROOT)/flow/common/diodes.tcl
 
-set count 0
-foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "vsa_tile"} continue
-    foreach output [$tile getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-            set box  [[$iterm getInst] getBBox]
-            set x    [expr {max([$core xMin], min([$box xMin], $x_high))}]
-            set y    [expr {max([$core yMin], min([$box yMin], $y_high))}]
-            set inst [odb::dbInst_create $block $diode "tile_antenna_$count"]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            incr count
+set block [ord::get_db_block]
+diodes::init sg13g2_antennanp
+set reach [ord::microns_to_dbu 60.0]
+
+lassign [diodes::protect_ports $reach] port_pins port_lost port_gates
+
+set pins  0
+set lost  0
+set gates 0
+foreach macro [$block getInsts] {
+    set master [$macro getMaster]
+    if {![$master isBlock]} continue
+    set sram [expr {[$master getName] ne "vsa_tile"}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$sram && [$iterm isInputSignal]} {
+            set name [diodes::pin_name sram_antenna [$macro getName]/[[$iterm getMTerm] getName]]
+            if {[diodes::connect_reserved $name $net]} {
+                incr pins
+            } else {
+                lassign [diodes::iterm_point $iterm] x y
+                diodes::place $net $x $y $name $reach
+                incr lost
+            }
+            continue
+        }
+        if {![$iterm isOutputSignal]} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [diodes::iterm_point $load] x y
+            diodes::place $net $x $y "block_antenna_$gates" $reach
+            incr gates
         }
     }
 }
@@ -36,6 +65,8 @@ foreach tile [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-utl::info FLW 930 "antenna: $count diodes at gates that the tiles drive"
+utl::info FLW 930 "antenna: $pins SRAM input pins and $port_pins input ports with a diode from placement,\
+  [expr {$lost + $port_lost}] without one given one here; [diodes::summary] for these, $gates gates that a\
+  tile or SRAM drives and $port_gates gates and drivers of the ports"
 
 source $::env(FASTROUTE_TCL)
