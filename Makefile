@@ -33,7 +33,7 @@ TILE_SCRIPTS = flow/tile flow/common constraints/vsa_tile.sdc
 TOP_SOURCES  = rtl $(TOP_KEYS)/design_files.txt flow/top/config.mk flow/top/canonicalize.tcl constraints/vsa_top.sdc
 TOP_SCRIPTS  = flow/top flow/common constraints/vsa_top.sdc
 
-.PHONY: all test bench formal early-tile early-top check-floorplan model-test \
+.PHONY: all test bench formal early-tile early-top check-floorplan model-test antenna-selftest \
         tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-fill tile-views \
         top-synth top-floorplan top-place top-cts top-route top-final top-fill \
         views signoff signoff-tile signoff-top own-checks clean
@@ -167,13 +167,21 @@ early-tile: tile-place
 early-top: top-synth
 	$(SIGNOFF) run signoff/vsa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES) --out build/checks/early_top
 
+# The strict antenna check (scripts/antenna_strict.py) on three generated
+# layouts, one that passes and two that must fail
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+antenna-selftest:
+	$(KLAYOUT_PYTHON) tests/antenna/selftest.py build/checks/antenna_selftest
+
 # Module-level proofs of two mutants that the sign-off's proof leaves open,
 # about 15 minutes on two threads, outside continuous integration
 formal:
 	tests/formal/run.sh
 
-# Continuous integration: function, constraints, and the tile through placement
-test: model-test bench early-top check-floorplan early-tile
+# Continuous integration: function, constraints, the antenna check's own
+# test, and the tile through placement
+test: model-test antenna-selftest bench early-top check-floorplan early-tile
 
 # ------------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout

@@ -55,10 +55,10 @@ flat_env = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(TOP_SDC_$(1)) \
 
 .PHONY: checks check-four-state check-scan check-flat-timing check-clock-tree \
         check-hold-area check-channels check-floorplans check-cells check-outline check-spares \
-        check-fill-timing
+        check-fill-timing check-antenna
 
 checks: check-four-state check-scan check-flat-timing check-clock-tree check-hold-area check-channels \
-        check-floorplans check-cells check-outline check-spares check-fill-timing
+        check-floorplans check-cells check-outline check-spares check-fill-timing check-antenna
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -173,5 +173,23 @@ check-outline:
 	for level in tile top; do \
 	  grep -E 'gds_outline: (PASS|FAIL|layer)' $(CHECK_WORK)/outline/$$level.log || \
 	    { echo "FAIL gds_outline $$level: no verdict, see $(CHECK_WORK)/outline/$$level.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Antenna ratios of each level's final GDS with the metal, gates and diodes
+# inside the SRAMs and tiles, a diode or driver counting only from the metal
+# that joins it (scripts/antenna_strict.py). The top takes about half an
+# hour on ANTENNA_THREADS threads.
+ANTENNA_THREADS ?= 4
+
+check-antenna:
+	@mkdir -p $(CHECK_WORK)/antenna; status=0; \
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(TILE_GDS) vsa_tile $(CHECK_WORK)/antenna/tile \
+	  --threads $(ANTENNA_THREADS) >$(CHECK_WORK)/antenna/tile.log 2>&1 || status=1; \
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(TOP_GDS) vsa_top $(CHECK_WORK)/antenna/top \
+	  --threads $(ANTENNA_THREADS) >$(CHECK_WORK)/antenna/top.log 2>&1 || status=1; \
+	for level in tile top; do \
+	  grep -E 'antenna_strict: (PASS|FAIL)|^  Ant' $(CHECK_WORK)/antenna/$$level.log || \
+	    { echo "FAIL antenna_strict $$level: no verdict, see $(CHECK_WORK)/antenna/$$level.log"; status=1; }; \
 	done; \
 	exit $$status
