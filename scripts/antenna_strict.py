@@ -125,7 +125,9 @@ def cell_at(layout, top, box):
     search = box.enlarged(0.001, 0.001)
     names = set()
     for inst in top.each_overlapping_inst(search):
-        names.add(inst.cell.name)
+        # The fill cell of the flow's fill step spans the whole die
+        if not inst.cell.name.endswith("_DEF_FILL"):
+            names.add(inst.cell.name)
     return ", ".join(sorted(names)) if names else top.name
 
 

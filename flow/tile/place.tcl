@@ -113,17 +113,4 @@ share_ties
 spare_insert 4 5 [list $grid_west [$core yMin] [$core xMax] [$core yMax]] \
     [[$block findBTerm clk] getNet]
 
-# ------------------------------------------------------------------------------
-# Input pin diodes
-# ------------------------------------------------------------------------------
-
-# A diode beside each input pin (flow/tile/antenna.tcl gives the reason),
-# fixed in the site nearest to the pin among the fixed cells, so that
-# legalization moves the placed cells off and the clock tree and repair
-# find the sites taken. antenna.tcl joins it to the pin's net.
-source $::env(PROJECT_ROOT)/flow/common/diodes.tcl
-diodes::init sg13g2_antennanp 1
-diodes::reserve_input_pins [ord::microns_to_dbu 20.0]
-utl::info FLW 913 "place.tcl: [diodes::summary], beside the input pins"
-
 estimate_parasitics -placement

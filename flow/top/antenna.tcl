@@ -10,18 +10,21 @@
 #    SRAM's own wire from the pin to its gate takes up to 41% of the limit
 #    of 200 (ADDR[7] of the two-port SRAM: 16.38 um2 of Metal2 over
 #    0.2009 um2 of gate, a ratio of 82.4 in the SRAM's abstract) and the
-#    top's wire to the pin adds the rest; the diode stands since placement
-#    (place.tcl) outside the SRAM's keep-out ring, straight across from the
-#    pin's Metal2 escape, and joins the pin's net here;
+#    top's wire to the pin adds the rest; the diode takes the nearest free
+#    sites outside the SRAM's keep-out ring, across from the pin's Metal2
+#    escape;
 #  - beside each top-level gate that a tile or SRAM output drives, since the
 #    driver inside the block joins the top's wire only through the pin;
-#  - at the top's own ports, as the tile does at its ports, since the top is
-#    a hardened block of the chip: beside each input pin (since placement),
-#    beside each gate that an input reaches, and beside each output's driver.
-# The tile puts diodes beside its own input pins and the gates they reach
-# (flow/tile/antenna.tcl); the channels between the tiles hold no rows.
-# Each gate's diode takes the free sites nearest to the gate
-# (flow/common/diodes.tcl), so no placed cell or clock buffer moves.
+#  - at the top's own ports, since the top is a hardened block of the chip:
+#    beside each input pin, and, as the tile does at its ports, beside each
+#    gate that an input reaches and beside each output's driver.
+# The tile puts a diode beside every gate that its inputs reach and beside
+# the driver of each output (flow/tile/antenna.tcl); the channels between
+# the tiles hold no rows for diodes at the tile pins.
+# Every diode takes the free sites nearest to its pin or gate after the
+# clock tree (flow/common/diodes.tcl), so no placed cell or clock buffer
+# moves and the tree is built on the placement that it would have without
+# them.
 source $::env(REPO_ROOT)/flow/common/diodes.tcl
 
 set block [ord::get_db_block]
@@ -31,7 +34,6 @@ set reach [ord::microns_to_dbu 60.0]
 lassign [diodes::protect_ports $reach] port_pins port_lost port_gates
 
 set pins  0
-set lost  0
 set gates 0
 foreach macro [$block getInsts] {
     set master [$macro getMaster]
@@ -41,14 +43,9 @@ foreach macro [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {$sram && [$iterm isInputSignal]} {
-            set name [diodes::pin_name sram_antenna [$macro getName]/[[$iterm getMTerm] getName]]
-            if {[diodes::connect_reserved $name $net]} {
-                incr pins
-            } else {
-                lassign [diodes::iterm_point $iterm] x y
-                diodes::place $net $x $y $name $reach
-                incr lost
-            }
+            lassign [diodes::iterm_point $iterm] x y
+            diodes::place $net $x $y [diodes::pin_name sram_antenna [$macro getName]/[[$iterm getMTerm] getName]] $reach
+            incr pins
             continue
         }
         if {![$iterm isOutputSignal]} continue
@@ -65,8 +62,10 @@ foreach macro [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-utl::info FLW 930 "antenna: $pins SRAM input pins and $port_pins input ports with a diode from placement,\
-  [expr {$lost + $port_lost}] without one given one here; [diodes::summary] for these, $gates gates that a\
-  tile or SRAM drives and $port_gates gates and drivers of the ports"
+if {$port_pins} {
+    error "antenna: $port_pins input ports hold a diode from placement, which the top does not place"
+}
+utl::info FLW 930 "antenna: [diodes::summary] for $pins SRAM input pins, $port_lost input ports,\
+  $gates gates that a tile or SRAM drives and $port_gates gates and drivers of the ports"
 
 source $::env(FASTROUTE_TCL)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # place.tcl
-# Scan chains, ties, spares and input pin diodes of vsa_top after global placement
+# Scan chains, ties and spares of vsa_top after global placement
 # ==============================================================================
 
 source $::env(TOP_FLOW_DIR)/scan.tcl
@@ -97,31 +97,5 @@ foreach inst [$block getInsts] {
         [$inst findITerm CLK] disconnect
     }
 }
-
-# ------------------------------------------------------------------------------
-# Input pin diodes
-# ------------------------------------------------------------------------------
-
-# A diode beside each SRAM input pin, tied pins included, and beside each
-# input port of the top (antenna.tcl gives the reasons), fixed in the first
-# free site outside the SRAM's keep-out ring straight across from the pin's
-# Metal2 escape, or at the west end of the row by the port, so that
-# legalization moves the placed cells off and the clock tree and repair
-# find the sites taken. antenna.tcl joins each one to its pin's net before
-# global routing.
-source $::env(REPO_ROOT)/flow/common/diodes.tcl
-diodes::init sg13g2_antennanp 1
-diodes::reserve_input_pins [ord::microns_to_dbu 20.0]
-foreach sram [$block getInsts] {
-    set master [$sram getMaster]
-    if {![$master isBlock] || [$master getName] eq "vsa_tile"} continue
-    foreach iterm [$sram getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        lassign [diodes::iterm_point $iterm] x y
-        diodes::reserve $x $y [diodes::pin_name sram_antenna [$sram getName]/[[$iterm getMTerm] getName]] \
-            [ord::microns_to_dbu 30.0] FIRM
-    }
-}
-utl::info FLW 962 "place.tcl: [diodes::summary], beside the SRAM input pins and the input ports"
 
 estimate_parasitics -placement
