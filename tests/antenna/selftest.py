@@ -53,7 +53,7 @@ def write(path, variant):
 
 
 def main():
-    work = sys.argv[1]
+    work = os.path.abspath(sys.argv[1])
     os.makedirs(work, exist_ok=True)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "antenna_strict.py")
     expected = {"bare": "FAIL", "joined": "PASS", "high": "FAIL"}
