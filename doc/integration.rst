@@ -666,6 +666,56 @@ Each top input reaches the input of exactly one cell, a ``sg13g2_dlygate4sd3_1``
 (0.1092 um2), a buffer from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (0.1807 to
 1.4508 um2), or none. Every top output is driven by a ``sg13g2_buf_1``.
 
+8.1 Antenna ratio in the GDS
+----------------------------
+
+The router's antenna check, which sign-off runs, reads the abstracts of the
+SRAMs and tiles, so it sees neither their metal nor their gates, and it takes
+a driver's diffusion as protection for the whole net. During manufacture a
+driver or a diode protects a gate only from the metal level at which it is
+joined to it. The own check ``check-antenna`` (``scripts/antenna_strict.py``)
+runs a copy of the kit's KLayout antenna deck on each level's final GDS,
+SRAMs and tiles included, in which a layer's area counts only while no
+diffusion is joined to the gate through that layer and the ones below it,
+and every net is held to the limits without a diode: 200 for the cumulative
+metal ratio and 20 for the cumulative via ratio. Every item fails the
+check. The following table gives the results.
+
+=====================  ==========================================  ==========================================
+Level                  Release 1.4 (layouts rebuilt, run base-8)   Release 1.5 (run dev-8)
+=====================  ==========================================  ==========================================
+Tile                   no item                                     no item (the same tile)
+Top, tiles and SRAMs   5 nets into SRAM inputs over the limit,     no item
+included               cumulative 205.5 to 248.0
+=====================  ==========================================  ==========================================
+
+An SRAM's own wire from an input pin to its gate takes up to 41% of the
+limit (the two-port SRAM's address pin, 16.38 um2 of Metal2 over
+0.2009 um2 of gate in its abstract), and in release 1.4 the top's wire to
+the pin added the rest before the driver joined on a higher layer. From
+release 1.5 the top places, after its clock tree and in the free sites
+nearest to each point (``flow/top/antenna.tcl``, ``flow/common/diodes.tcl``),
+a diode beside:
+
+- each SRAM input pin, tied pins included (2,568 in all), outside the SRAM's
+  keep-out ring across from the pin's Metal2 escape;
+- each top-level gate that a tile or an SRAM output drives (449);
+- each input port of the top, each gate that an input port reaches and
+  each output port's driver (123 pins, and 223 gates and drivers).
+
+The tile keeps the diodes of release 1.4: one beside every gate that an
+input reaches (its port buffer) and one beside the driver of each output,
+778 in all. A tile input has no diode at the pin itself: the nearest diode
+on the net of an input lies 20.1 um from the pin at the median and 285 um
+at most (``res_code_in[3]``, release 1.4's tile, which release 1.5 keeps
+unchanged). A chip that routes to the tile's pins reaches them only through
+the top, whose wires between tiles cross a 10 um channel; the check above
+reads those wires with the tiles' gates and diodes. A tile with a diode at
+each of its 388 input pins was built and signed off at the tile (run
+dev-6), but over its views the top's clock tree spread its registers
+0.533 ns at slow against the top's share of 0.45 ns, so release 1.5 does
+not carry it (``runs/antenna_1.rst``).
+
 Up to release 1.2 the GDS held no fill, and every metal layer lay below
 the kit's minimum density (Metal2 14.7% and TopMetal1 5.7% over the top's
 die, run top-r10). From release 1.3 both levels are filled and meet the
@@ -960,6 +1010,14 @@ its state now.
        ``make views`` fails on a pin without them (section 8).
      - Tile 388 inputs and 389 outputs, top 123 inputs (16 with a diode, 8
        at 0) and 107 outputs (run handoff-h on the release 1.0 databases)
+   * - Antenna ratio in the GDS
+     - Done in release 1.5. The top places a diode beside every SRAM input
+       pin and every gate that a tile or SRAM drives, and the own check
+       ``check-antenna`` reads each level's GDS with the blocks inside, a
+       diode or driver counting only from the metal that joins it (section
+       8.1). The tile's inputs have no diode at the pin itself.
+     - No item at either level (dev-8, own); release 1.4's top had five
+       SRAM input nets at 205.5 to 248.0 against 200 (base-8, own)
    * - Supply along the straps
      - Done. The chip feeds every TopMetal2 strap at both ends, and
        sign-off holds the supply ideal only there (section 4.3). The straps
