@@ -69,6 +69,12 @@ dev-4     top    5e82598   sign-off, part   +0.474 s  -         +0.077 s  0     
 clean-7   tile   5e82598   sign-off, PASS   +0.178 s  0.000     +0.063 s  0         0      317,103 (55.9%)  clean_build_7.rst
 clean-7   top    5e82598   sign-off, PASS   +0.474 s  0.000     +0.077 s  0         0      324,306 (52.4%)  clean_build_7.rst
 dev-5     top    7fd84d8   sign-off, part   +0.598 s  -         +0.079 s  0         -      -                fill_2.rst
+base-8    top    acca1e4   fill, own        -         -         -         0         -      -                antenna_1.rst
+dev-6     tile   a26f20c   sign-off, PASS   +0.253 s  0.000     +0.058 s  0         0      319,620          antenna_1.rst
+dev-6     top    a26f20c   sign-off, PASS   +0.523 s  0.000     +0.056 s  0         0      342,930          antenna_1.rst
+dev-7     top    -         fill, own        -         -         -         0         -      -                antenna_1.rst
+dev-8     tile   472d5a8   sign-off, PASS   +0.178 s  0.000     +0.063 s  0         0      317,103 (55.9%)  antenna_1.rst
+dev-8     top    472d5a8   sign-off, PASS   +0.550 s  0.000     +0.074 s  0         0      341,650 (52.4%)  antenna_1.rst
 ========  =====  ========  ===============  ========  ========  ========  ========  =====  ===============  =======================
 
 Marks: ``i`` hold with ideal clocks before the clock tree; ``t`` overflow of a
@@ -97,7 +103,15 @@ the die's Metal5 maximum (one DRC item), and its fill was then redone with
 the Metal5 spacing of 6d03f92 for the own checks. Dev-3 and dev-4 rebuilt
 the top alone over dev-2's tile and ran sign-off's parasitics, slack and
 clocks checks and ``check-fill-timing``; dev-5 did the same over dev-2's
-tile with views rewritten at 7fd84d8, and ran the hand-off.
+tile with views rewritten at 7fd84d8, and ran the hand-off. Run base-8
+rebuilt release 1.4's layouts at acca1e4 (same flow inputs as 5e82598) for
+the own antenna check alone. Dev-6 built both levels from an empty build
+folder on the files of a26f20c (diodes at the tile's pins) and ran both
+levels' sign-off with ``--record``; its top failed the own clock check
+alone (top spread 0.533 ns). Dev-7 rebuilt the top alone over dev-6's tile
+on the working tree of 472d5a8's top scripts and ran the own antenna check.
+Dev-8 built release 1.5 at 472d5a8 with base-8's tile synthesis reused; its
+top's sign-off ran with ``--record``.
 
 Other records
 =============
