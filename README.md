@@ -16,26 +16,28 @@ chip.
 ## Status
 
 The installed `signoff` command is the project's sign-off tool; only its
-SIGNOFF PASS counts as signed off. Release 1.4 (below) is the latest
-release: run clean-7, one `make signoff` from a clean clone of commit
-5e82598 in one invocation, then `make views` in the same clone
-(`runs/clean_build_7.rst`). The following table gives each target against
-release 1.3 (run clean-6, f4747b0, `runs/clean_build_6.rst`) and release
-1.4.
+SIGNOFF PASS counts as signed off. Release 1.5 (below) is the latest
+release: the layouts of run dev-8, built by `make top-fill` from commit
+472d5a8, then each level's sign-off, its `--release` run and the own
+checks one by one in the same checkout (`runs/antenna_1.rst`, section 5;
+it is not a clean-clone `make signoff` in one invocation, see "Open
+items"). The following table gives each target against release 1.4 (run
+clean-7, 5e82598, `runs/clean_build_7.rst`) and release 1.5; release 1.3's
+figures stand in `runs/clean_build_6.rst`.
 
-- Release 1.3: tile SIGNOFF PASS (30 checks, `--release` PASS); top
-  SIGNOFF PASS (31 checks, `--release` PASS), the density rules in both
-  levels' DRC; `make signoff` ended with exit status 2 on the own check
-  `check-fill-timing` at two tile outputs.
 - Release 1.4: tile SIGNOFF PASS (30 checks, `--release` PASS); top
-  SIGNOFF PASS (31 checks, `--release` PASS), and every own check
-  passed, `check-fill-timing` with its new clock figures among them, so
-  `make signoff` ended with exit status 0. `make views` then failed its
+  SIGNOFF PASS (31 checks, `--release` PASS), and every own check of
+  `make signoff` passed. Rebuilt from its flow inputs (run base-8), its top
+  fails the own antenna check of release 1.5 on five SRAM input nets
+  (cumulative ratio 205.5 to 248.0 against 200). `make views` failed its
   slack comparison at the top, on hold through a tile output (hand-off
   +0.060 ns against sign-off's +0.077 ns at fast), which stands in
-  `signoff/pending` and in section "Open items". The commits after
-  5e82598 change no input of a flow stage: the tile views change tried at
-  7fd84d8 is reverted at 763960e.
+  `signoff/pending` and in section "Open items".
+- Release 1.5: tile SIGNOFF PASS (30 checks, `--release` PASS; release
+  1.4's tile, its databases equal to base-8's byte for byte); top SIGNOFF PASS (30 checks with the
+  record check not applicable in its `--record` run; `--release` PASS with 31 checks, the record check among them against the recorded figures), and
+  every own check passed, `check-antenna` with no item at either level.
+  `make views` was not run on it.
 
 ## Targets and measured results
 
@@ -44,48 +46,99 @@ release 1.3 (run clean-6, f4747b0, `runs/clean_build_6.rst`) and release
 netlists and extraction. Sign-off's extraction reads no fill, so its timing
 and the own timing checks are of the layout without its fill; the row
 "Timing with fill" gives the fill's measured effect beside them. Every
-release 1.4 figure is from run clean-7 (5e82598), and every release 1.3
-figure from run clean-6 (f4747b0), unless the row says otherwise.
+release 1.4 figure is from run clean-7 (5e82598), and every release 1.5
+figure from run dev-8 (472d5a8), unless the row says otherwise.
 
-| Target | Limit | Release 1.3 (clean-6, f4747b0) | Release 1.4 (clean-7, 5e82598) |
+| Target | Limit | Release 1.4 (clean-7, 5e82598) | Release 1.5 (dev-8, 472d5a8) |
 |---|---|---|---|
 | Sustained rate, 180-position model, 1,024-residue batches | at least 85% | 99.42% (sign-off bench, both levels) | 99.42% (sign-off bench, both levels) |
-| Workload power at 117.5 MHz, typical corner, top with six tiles | at most 58.2 mW | 48.23 mW (sign-off), tile 5.839 mW | 48.01 mW (sign-off), tile 5.858 mW |
-| Placed cells over both levels, spares beside | at most 135,000 | 134,500 (6 x 20,166 + 13,504) (own); spares 1,340 beside (6 x 200 + 140) | 133,608 (6 x 20,050 + 13,308) (own); spares 1,340 beside (6 x 200 + 140) |
-| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.006 ns (sign-off, unfilled) | +0.178 ns (sign-off, unfilled) |
-| Hold, every corner, tile | slack >= 0 | +0.066 ns (sign-off, fast, unfilled) | +0.063 ns (sign-off, fast, unfilled) |
-| Setup, slow corner, top | slack >= 0 | +0.121 ns (sign-off, unfilled) | +0.474 ns (sign-off, unfilled) |
-| Hold, every corner, top | slack >= 0 | +0.071 ns (sign-off, fast, unfilled) | +0.077 ns (sign-off, fast, unfilled; +0.060 ns with the hand-off views, see "Open items") |
-| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.088 ns (func slow), hold +0.052 ns (func and shift fast) (own, unfilled) | setup +0.507 ns (func slow), hold +0.068 ns (func and shift fast) (own, unfilled; platform Liberty) |
-| Timing with fill (grounded, an upper bound): tile, top and flat | slack >= 0 at every level, mode and corner | **missed at the tile**: func slow setup -0.021 ns at two clocked outputs (`scan_w_out[5]`, `par_index_out[0]`), hold +0.071 ns; top setup +0.273, hold +0.102 ns; flat setup +0.240, hold +0.058 ns (own, `check-fill-timing`) | met: tile setup +0.168, hold +0.061 ns; top setup +0.366, hold +0.102 ns; flat setup +0.352, hold +0.093 ns; typical corner and shift mode too (own, `check-fill-timing`) |
-| Clock insertion delay, block-wide | at most 5.1 ns | 4.955 ns slow (own) | 4.943 ns slow, 5.029 ns with grounded fill (own) |
-| Skew over all register clock pins of both levels | 0.7 ns | 0.492 ns slow, 0.236 ns fast (own) | 0.441 ns slow, 0.252 ns fast; 0.369 and 0.219 ns with grounded fill (own) |
-| Skew over the six tile clock taps | 0.1 ns | 0.023 ns slow (own) | 0.023 ns slow; 0.021 ns with grounded fill (own) |
-| Skew inside a tile | 0.3 ns | 0.235 ns slow (own) | 0.223 ns slow; 0.233 ns with grounded fill (own) |
-| Skew inside the top | 0.45 ns (re-derived in release 1.2) | 0.441 ns slow, 0.230 ns fast (own) | 0.441 ns slow, 0.252 ns fast; 0.336 and 0.219 ns with grounded fill (own) |
-| Top mean against the tiles' mean | within 0.1 ns | 0.034 ns slow, 0.026 ns fast (own) | 0.040 ns slow, 0.019 ns fast; 0.047 and 0.010 ns with grounded fill (own) |
+| Workload power at 117.5 MHz, typical corner, top with six tiles | at most 58.2 mW | 48.01 mW (sign-off), tile 5.858 mW | 48.01 mW (sign-off), tile 5.858 mW |
+| Placed cells over both levels, spares beside | at most 135,000 | 133,608 (6 x 20,050 + 13,308) (own); spares 1,340 beside (6 x 200 + 140) | 133,601 (6 x 20,050 + 13,301) (own); spares 1,340 beside (6 x 200 + 140); antenna diodes beside (6 x 954 + 3,376) |
+| Setup, slow corner, 8.51 ns, tile | slack >= 0 | +0.178 ns (sign-off, unfilled) | +0.178 ns (sign-off, unfilled; the tile of release 1.4) |
+| Hold, every corner, tile | slack >= 0 | +0.063 ns (sign-off, fast, unfilled) | +0.063 ns (sign-off, fast, unfilled) |
+| Setup, slow corner, top | slack >= 0 | +0.474 ns (sign-off, unfilled) | +0.550 ns (sign-off, unfilled) |
+| Hold, every corner, top | slack >= 0 | +0.077 ns (sign-off, fast, unfilled; +0.060 ns with the hand-off views, see "Open items") | +0.074 ns (sign-off, fast, unfilled) |
+| Flat timing across both levels, func and shift, slow and fast | slack >= 0 | setup +0.507 ns (func slow), hold +0.068 ns (func and shift fast) (own, unfilled; platform Liberty) | setup +0.580 ns (func slow), hold +0.072 ns (func and shift fast) (own, unfilled; platform Liberty) |
+| Timing with fill (grounded, an upper bound): tile, top and flat | slack >= 0 at every level, mode and corner | met: tile setup +0.168, hold +0.061 ns; top setup +0.366, hold +0.102 ns; flat setup +0.352, hold +0.093 ns; typical corner and shift mode too (own, `check-fill-timing`) | met: tile setup +0.168, hold +0.061 ns; top setup +0.380, hold +0.087 ns; flat setup +0.328, hold +0.087 ns; typical corner and shift mode too (own, `check-fill-timing`) |
+| Clock insertion delay, block-wide | at most 5.1 ns | 4.943 ns slow, 5.029 ns with grounded fill (own) | 4.968 ns slow, 5.058 ns with grounded fill (own) |
+| Skew over all register clock pins of both levels | 0.7 ns | 0.441 ns slow, 0.252 ns fast; 0.369 and 0.219 ns with grounded fill (own) | 0.416 ns slow, 0.245 ns fast; 0.339 and 0.211 ns with grounded fill (own) |
+| Skew over the six tile clock taps | 0.1 ns | 0.023 ns slow; 0.021 ns with grounded fill (own) | 0.023 ns slow; 0.021 ns with grounded fill (own) |
+| Skew inside a tile | 0.3 ns | 0.223 ns slow; 0.233 ns with grounded fill (own) | 0.223 ns slow; 0.233 ns with grounded fill (own) |
+| Skew inside the top | 0.45 ns (re-derived in release 1.2) | 0.441 ns slow, 0.252 ns fast; 0.336 and 0.219 ns with grounded fill (own) | 0.416 ns slow, 0.245 ns fast; 0.313 and 0.211 ns with grounded fill (own) |
+| Top mean against the tiles' mean | within 0.1 ns | 0.040 ns slow, 0.019 ns fast; 0.047 and 0.010 ns with grounded fill (own) | 0.037 ns slow, 0.018 ns fast; 0.042 and 0.008 ns with grounded fill (own) |
 | Clock-pin slew, typical corner | at most 150 ps | pass at both levels (sign-off clocks) | pass at both levels (sign-off clocks) |
-| Hold buffers | under 8% of cell area | tile 2.91%, top 5.55% (own) | tile 1.78%, top 5.21% (own) |
-| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.037% (VDD) and 0.042% (VSS), top 0.278% (VDD) and 0.296% (VSS) (sign-off) | tile 0.046% (VDD) and 0.035% (VSS), top 0.273% (VDD) and 0.291% (VSS) (sign-off) |
-| Density, every layer that the kit's rules judge, global and in windows | the kit's rules | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.91% and TopMetal2 25.56% against 35% and 25% | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.54% and TopMetal2 25.56% against 35% and 25%, highest die Metal5 55.23% against 60% |
-| Spare cells | about 1% of each level's logic cells, a group within reach of every logic cell | tile 20 groups, 200 cells (1.2%), every logic cell within 176.3 um of a group; top 14 groups, 140 cells (1.8%), within 369.0 um (own, `check-spares`) | tile 20 groups, 200 cells, every logic cell within 167.1 um of a group; top 14 groups, 140 cells, within 363.9 um (own, `check-spares`) |
-| Tile utilization (outline fixed from 58%) | 58% | 55.7% placed (own) | 55.9% placed (own) |
+| Hold buffers | under 8% of cell area | tile 1.78%, top 5.21% (own) | tile 1.78%, top 5.12% (own) |
+| Static IR drop per level (3% shared), top fed only at its strap ends | 1.5% | tile 0.046% (VDD) and 0.035% (VSS), top 0.273% (VDD) and 0.291% (VSS) (sign-off) | tile 0.046% (VDD) and 0.035% (VSS), top 0.273% (VDD) and 0.291% (VSS) (sign-off) |
+| Density, every layer that the kit's rules judge, global and in windows | the kit's rules | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.54% and TopMetal2 25.56% against 35% and 25%, highest die Metal5 55.23% against 60% | clean at both levels (sign-off `drc` with the density deck); lowest margins tile Metal2 35.54% and TopMetal2 25.56% against 35% and 25%, highest die Metal5 55.13% against 60% |
+| Spare cells | about 1% of each level's logic cells, a group within reach of every logic cell | tile 20 groups, 200 cells, every logic cell within 167.1 um of a group; top 14 groups, 140 cells, within 363.9 um (own, `check-spares`) | tile 20 groups, 200 cells, every logic cell within 167.1 um of a group; top 14 groups, 140 cells, within 363.9 um (own, `check-spares`) |
+| Tile utilization (outline fixed from 58%) | 58% | 55.9% placed (own) | 55.9% placed (own) |
 | Top region utilization (outline fixed from 53%) | 53% | 52.4% placed (own) | 52.4% placed (own) |
 | Channels between tiles | at most 20 um, crossings within 2 um of the width | 10.08 um, worst crossing 10.92 um (own) | 10.08 um, worst crossing 10.92 um (own) |
-| Every shape, fill included, inside the abstract's outline | both levels | pass, 37 and 48 layers (own, `check-outline` and `make views`) | pass, 37 and 48 layers (own, `check-outline`; the views stopped before their own outline check) |
+| Every shape, fill included, inside the abstract's outline | both levels | pass, 37 and 48 layers (own, `check-outline`; the views stopped before their own outline check) | pass, 37 and 48 layers (own, `check-outline`) |
 | DRC and LVS | clean | clean at both levels, DRC with the density deck (sign-off) | clean at both levels, DRC with the density deck (sign-off) |
 | Routing check with the fill in the database | no short, no open | clean at both levels (sign-off `routing`) | clean at both levels (sign-off `routing`) |
 | Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) |
-| Hand-off views repeat sign-off | every slack of each level, mode and corner | within 0.1 ps (`make views`) | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) |
-| Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass, see "Open items") | 26 of 30 (sign-off; pass) |
-| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | all six units proved by induction; a gate-enable mutant fails in each (`make formal`, `runs/formal_gating_1.rst`) | RTL unchanged since release 1.3; `make formal` passed again, 19 runs (working checkout at 29a55e9, same RTL and proofs as 5e82598) |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS | tile PASS; top PASS |
+| Hand-off views repeat sign-off | every slack of each level, mode and corner | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) | not run on release 1.5 (`make views`; see "Open items") |
+| Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass) | 26 of 30 (sign-off; pass) |
+| Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | RTL unchanged since release 1.3; `make formal` passed again, 19 runs (working checkout at 29a55e9, same RTL and proofs as 5e82598) | RTL unchanged since release 1.3; not run again |
+| Antenna ratio in the GDS, a diode or driver counting only from the metal that joins it | 200 metal, 20 via (technology LEF, cumulative) | **missed at the top**: five SRAM input nets at 205.5 to 248.0 (own, run base-8, acca1e4, the layouts of release 1.4 rebuilt) | no item at either level (own, `check-antenna`) |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS | tile PASS, `--release` PASS; top PASS, `--release` PASS (31 checks) |
 
 The logic-cell figure of the sign-off (`all_levels_cells`, cells without
 buffers and ties) was 106,084 in releases 1.2, 1.3 and 1.4,
 against the estimate of about 111,000 made from synthesis. The placed
 count adds clock buffers, repair and hold buffers, ties and scan, and
 leaves out fill, decap, antenna diodes and spare cells.
+
+## Release 1.5
+
+Release 1.5 protects every SRAM input against the antenna faults that the
+layout of release 1.4 carried in its GDS and that sign-off's antenna check
+cannot see: in release 1.4 five nets into SRAM address inputs stood at
+cumulative ratios of 205.5 to 248.0 against the limit of 200, measured on
+the GDS with the SRAMs' own metal and gates, a diode or driver counting only
+from the metal that joins it (run base-8, `runs/antenna_1.rst`). Its
+layouts are those of run dev-8, built from commit 472d5a8: the tile's flow
+is release 1.4's, and the tile and the top's placement and clock tree
+equal byte for byte those of release 1.4 as run base-8 rebuilt them; the
+top then places 3,363 diodes after
+its clock tree. The following table gives the verdict of each level on the
+databases of run dev-8, each run in a folder of its own
+(`runs/dev8_signoff.txt`).
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `vsa_tile` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `vsa_top` | SIGNOFF PASS, 30 checks, record not applicable (`--record`) | SIGNOFF PASS, 31 checks |
+
+The changes of release 1.5:
+
+- Diodes at the hardened blocks' pins (`flow/top/antenna.tcl`,
+  `flow/common/diodes.tcl`): after the clock tree and before global
+  routing, the top places a diode beside each of the 2,568 SRAM input pins,
+  tied pins included (9.1 um from the pin at the median, 22.4 um at most,
+  outside the keep-out ring across from the pin's Metal2 escape), beside
+  each of the 449 gates that a tile or SRAM output drives (73 in release
+  1.4, at the tiles' outputs only), and at its own ports: beside each of
+  its 123 input pins and the 223 gates and drivers of its ports. Each
+  diode takes the free sites nearest to its point, so no placed cell or
+  clock buffer moves. With the router's repair the top holds 3,376 diodes
+  (161 in release 1.4); the tile keeps its 954.
+- Own check `check-antenna` (`scripts/antenna_strict.py`) in `make
+  signoff`: a copy, made at run time, of the kit's KLayout antenna deck in
+  which a layer counts only while no diffusion is joined to the gate
+  through that layer and the ones below it, and every net is held to the
+  limits without a diode (200 metal, 20 via), on each level's final GDS
+  with the SRAMs and tiles inside. It fails on release 1.4's top (five
+  nets) and passes release 1.5 at both levels. `make test` runs its
+  self-test on three generated layouts (`make antenna-selftest`), of which
+  two must fail, one of those passing the kit's own deck.
+- The tile is unchanged. A tile with a diode beside each input pin (run
+  dev-6) signed off at both levels, but moved the top's clock tree past
+  the top's share of skew (0.533 ns against 0.45 ns); section "Open
+  items" and `runs/antenna_1.rst` give the figures.
+
+![Window of 40 x 24 um below the pin edge of u_loader.g_bank[0]'s SRAM in run dev-8 (scripts/layout_image.py; Activ, Metal1 to Metal3, Via1 and cell outlines): the SRAM's edge at the top, the 5 um keep-out ring with the Metal2 pin escapes below it, then the row of diodes; the red box marks the diode of A_ADDR[5], the pin whose net stood at 248.0 against 200 in release 1.4](runs/antenna_sram_pin.png)
 
 ## Release 1.4
 
@@ -402,13 +455,37 @@ power less the six tiles):
 
 ## Open items
 
-Release 1.4: both levels are signed off (SIGNOFF PASS) and every own check
-of `make signoff` passes. `signoff/pending` holds one row, the hand-off
-views' slack comparison. The following items are open or weak, each with
-its reason.
+Release 1.5: both levels are signed off (SIGNOFF PASS) and every own check
+passes, `check-antenna` among them. `signoff/pending` holds one row, the
+hand-off views' slack comparison, measured on release 1.4. The following
+items are open or weak, each with its reason.
 
+- **Tile input pins carry no diode at the pin.** The tile keeps release
+  1.4's diodes, one beside the gate that each input reaches (its port
+  buffer) and one beside each output's driver; the nearest diode on the
+  net of an input lies 20.1 um from its pin at the median and 285 um at
+  most (`res_code_in[3]`). The own antenna check finds no item in the
+  tile's GDS nor in the top's, which holds the tiles and the wires between
+  them. A tile with a diode fixed beside each of its 388 input pins was
+  built and signed off at the tile (run dev-6: setup +0.253 ns, hold
+  +0.058 ns, 6.053 mW); its top passed sign-off and the antenna check, but
+  the top's clock tree, built over the changed tile views, spread the top's
+  registers 0.533 ns at slow against the top's share of 0.45 ns, so
+  release 1.5 does not carry it (`runs/antenna_1.rst`, sections 3 and 4).
+  The slot search's procedures for diodes fixed at placement
+  (`diodes::reserve`, `diodes::reserve_input_pins`) stay in
+  `flow/common/diodes.tcl` from that run; neither level calls them.
+- **Release 1.5 is not a clean-clone run in one invocation.** Its layouts
+  were built by `make top-fill` in a checkout of 472d5a8 whose build folder
+  held run base-8's tile (release 1.4's inputs): the tile's synthesis was
+  reused and every later stage of both levels ran again. Each level's
+  sign-off, `--release` run and the own checks then ran one by one in that
+  checkout (`runs/antenna_1.rst`, section 5). The tile's placed, clock-tree
+  and final databases equal base-8's byte for byte, as do the top's placed
+  and clock-tree databases, so the flow repeated release 1.4 up to the new
+  diodes. `make views` was not run on release 1.5.
 - **The hand-off views do not repeat the top's hold (missed, one
-  attempt).** `make views` reads the top alone with the handed-off views and
+  attempt; measured on release 1.4, not run on 1.5).** `make views` reads the top alone with the handed-off views and
   gets hold +0.0604 ns at fast and +0.3221 ns at slow against sign-off's
   +0.0773 and +0.2791 ns, on the path `u_tile_0/ret_data_out[1]` into
   `boundary_ret_data[1]` (`runs/clean_build_7.rst`, section 6). The tile
@@ -434,18 +511,24 @@ its reason.
   leaves 1,392). A branch buffer beside each register carries the far
   loads instead, which keeps them off the launch net as a duplicate would
   (`runs/fill_2.rst`, section 2.3); the RTL is unchanged.
-- **Thin margins.** The top's register spread is 0.441 ns at slow against
-  its share of 0.45 ns; the top's hold is +0.077 ns at sign-off and
-  +0.060 ns with the hand-off views; the tile's Metal2 is at 35.54% and
-  its TopMetal2 at 25.56% against 35% and 25%. The clock balance lands the
-  top's mean 0.040 ns after the tiles' unfilled and 0.047 ns before them
-  with grounded fill, in a window of about 0.11 ns at slow; the shift that
-  it assumes from placement to routing is the mean of earlier runs, and
-  runs dev-1 to dev-4 put it between +0.177 and +0.246 ns at slow.
-- **The recorded figures are dev-2's.** `runs/signoff.csv`, against which
-  sign-off's record check compares, holds run dev-2's figures of both
-  levels; clean-7's lie within the check's 2% (top setup +0.474 against
-  +0.447 ns recorded).
+- **Thin margins, and a clock tree that moves with the tile.** The top's
+  register spread is 0.416 ns at slow against its share of 0.45 ns
+  (0.441 ns in release 1.4, whose placement and clock tree release 1.5
+  keeps; the new diodes' wires moved it); the top's hold is +0.074 ns at
+  sign-off, and +0.060 ns with release 1.4's hand-off views; the tile's
+  Metal2 is at 35.54% and its TopMetal2 at 25.56% against 35% and 25%. The
+  clock balance lands the top's mean 0.037 ns after the tiles' unfilled at
+  slow, in a window of about 0.11 ns; the shift that it assumes from
+  placement to routing is the mean of earlier runs, and runs dev-1 to
+  dev-4 put it between +0.177 and +0.246 ns at slow. The top's gate
+  padding aims at the latest gated group's estimated mean, so a tile change
+  that moves one group's estimate moves the whole tree: run dev-6's tile
+  took the top to 0.533 ns (`runs/antenna_1.rst`, section 3).
+- **The recorded figures are of two runs.** `runs/signoff.csv`, against
+  which sign-off's record check compares, holds run dev-2's figures of the
+  tile (release 1.4's tile, which release 1.5 keeps; its figures repeat
+  them to the last digit) and run dev-8's of the top, written by the top's
+  `--record` run.
 - **The top's mutant draw follows the speed of the machine.** It passed
   again (26 of 30). The draw follows the RTL and is the same as in run
   top-r17 (4e8f119): survivors 1, 15, 25 and 27, with 9 and 28 set aside
@@ -484,8 +567,8 @@ its reason.
 
 Weaknesses kept from release 1.2:
 
-- Hold at the fast corner is thin at the top: +0.077 ns at sign-off and
-  +0.068 ns in the flat timing (release 1.4), against the flow's repair margin of
+- Hold at the fast corner is thin at the top: +0.074 ns at sign-off and
+  +0.072 ns in the flat timing (release 1.5), against the flow's repair margin of
   0.13 ns. The flow's estimate reads the gate pads' skew more kindly than
   the extracted layout, which the branch-crossing hold uncertainty of
   `flow/top/post_cts.tcl` only partly covers.
@@ -495,8 +578,8 @@ Weaknesses kept from release 1.2:
   delay stays small, which is a rule for this port, not a general one.
 - Sizing for power was tried once (run tile-t1, `runs/power_3.rst`) and not
   adopted; the power goal is met without it.
-- The top's register spread meets the re-derived share of 0.45 ns (0.441
-  ns) but not release 1.1's 0.2 ns.
+- The top's register spread meets the re-derived share of 0.45 ns (0.416
+  ns in release 1.5) but not release 1.1's 0.2 ns.
 
 The hand-off points that remain open are listed in the VSA Integration
 Notes, section 10: the kit has nominal extraction rules only (the kit's
@@ -534,7 +617,11 @@ length of its straps; release 1.1 replaces it.
 ## Rebuilding
 
 To rebuild and hand off from a clean checkout, link `build/` to an empty
-folder and run the following commands. For release 1.4 the first took
+folder and run the following commands. Release 1.5 was not rebuilt in one
+invocation: its layouts took 1 h 21 min (`make top-fill`, the tile's
+synthesis reused), the top's sign-off 52 min and the own antenna check
+31 min, on a machine that other runs shared (`runs/antenna_1.rst`,
+section 5). For release 1.4 the first took
 1 h 38 min on 14 cores, on a machine that other runs shared, and ended
 with exit status 0; the second took 4 min and ended with exit status 2 at
 the top's slack comparison (run clean-7, section "Open items"). Release 1.3
@@ -579,12 +666,12 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests; lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at 953138f it passed in 5 min 45 s from a clean clone with an empty HOME and a stripped environment, the mutant draw among its checks |
+| `make test` | the continuous-integration checks: model tests; the antenna check's self-test (`make antenna-selftest`); lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at f1869bd it passed in 9 min 19 s from a clean clone with an empty HOME and a stripped environment, on a machine that a sign-off run shared, the mutant draw and the antenna self-test among its checks |
 | `make tile-final`, `make top-final` | a level to GDS (`make tile-views` adds the tile's ECO, its fill and its views; `make top-fill` the top's fill) |
 | `make views` | the hand-off views of both levels in `build/handoff` (GDS, abstract LEF with antenna areas, netlist, and per corner SPEF, Liberty of modes func and shift, and stand-alone SDC), each level then read alone in plain OpenSTA against its sign-off report, and every shape checked inside the outline |
 | `make pin-tables` | the Pin order documents from the hand-off abstracts |
 | `make formal` | the proofs of `tests/formal`: two mutants, and the six gated units of release 1.2 against release 1.1 with a failing gate-enable mutant for each (19 runs, 185 s on three threads; needs commit 164aef7 in the clone) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks (`scripts/checks.mk`) |
-| `make checks` | the project's own checks on the signed-off databases, four side by side (`CHECK_JOBS`): four-state outputs, scan shift, flat timing, clock tree, hold area, channels, floorplans, cell count, outline, `check-spares` (every spare cell by name, group and place in `build/scripts/spares/LEVEL.txt`; fails on a missing group) and `check-fill-timing` (each level and the flat timing at the slow, typical and fast corners, unfilled and with grounded fill, and the clock checks of the flat extraction both ways); `check-floorplans` holds each clocked tile output within 300 um of its launching register |
+| `make checks` | the project's own checks on the signed-off databases, four side by side (`CHECK_JOBS`): four-state outputs, scan shift, flat timing, clock tree, hold area, channels, floorplans, cell count, outline, `check-spares` (every spare cell by name, group and place in `build/scripts/spares/LEVEL.txt`; fails on a missing group) `check-fill-timing` (each level and the flat timing at the slow, typical and fast corners, unfilled and with grounded fill, and the clock checks of the flat extraction both ways) and `check-antenna` (each level's final GDS with the kit's antenna deck, a diode or driver counting only from the metal that joins it; about half an hour for the top on `ANTENNA_THREADS` threads); `check-floorplans` holds each clocked tile output within 300 um of its launching register |
 | `klayout -zz ... -r scripts/layout_image.py` | the layout pictures of `runs/` from a final GDS (command lines in `runs/fill_1.rst`) |
 | `$PYTHON_EXE scripts/edge_distances.py GDS TOPCELL DEF` | the distance from each edge of the outline to the nearest shape of each layer (VSA Integration Notes, section 2.3) |
