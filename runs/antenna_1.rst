@@ -178,7 +178,8 @@ the other own checks of ``make checks``             05:30 to 05:49       pass
 ==================================================  ===================  ======================
 
 The antenna check found no item at either level (tile 6.2 min, top
-24.3 min, four threads each). The own figures:
+24.3 min, four threads each; ``runs/antenna1_excerpt.txt`` holds the check's
+lines of base-8 and dev-8). The own figures:
 
 ==========================================  ======================================  =========================
 Figure                                      Release 1.4 (clean-7)                   Release 1.5 (dev-8)
@@ -223,10 +224,12 @@ kit's ``sg13g2.lyp``::
 6. Not done
 ===========
 
-- No clean clone ran ``make signoff`` in one invocation on release 1.5;
-  ``make views`` did not run on it, so the hand-off views' slack
-  comparison (``signoff/pending``, row ``make-views``) stands as measured
-  on release 1.4.
+- No clean clone ran ``make signoff`` in one invocation on release 1.5.
+- ``make views`` ran afterwards in the same checkout (07:10 to 07:16) and
+  failed its slack comparison at the top, as on release 1.4: hold
+  +0.0639 ns at fast and +0.3209 ns at slow with the hand-off views against
+  sign-off's +0.0737 and +0.2848 ns; the tile within 2 ps
+  (``signoff/pending``, row ``make-views``).
 - The tile's input pins carry no diode at the pin (section 3 gives the
   attempt and why it is not carried).
 - ``flow/common/diodes.tcl`` keeps the procedures that fixed diodes at

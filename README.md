@@ -37,7 +37,9 @@ figures stand in `runs/clean_build_6.rst`.
   1.4's tile, its databases equal to base-8's byte for byte); top SIGNOFF PASS (30 checks with the
   record check not applicable in its `--record` run; `--release` PASS with 31 checks, the record check among them against the recorded figures), and
   every own check passed, `check-antenna` with no item at either level.
-  `make views` was not run on it.
+  `make views` then failed its slack comparison at the top on hold, as in
+  release 1.4 (hand-off +0.064 ns against sign-off's +0.074 ns at fast;
+  `signoff/pending`).
 
 ## Targets and measured results
 
@@ -78,7 +80,7 @@ figure from run dev-8 (472d5a8), unless the row says otherwise.
 | DRC and LVS | clean | clean at both levels, DRC with the density deck (sign-off) | clean at both levels, DRC with the density deck (sign-off) |
 | Routing check with the fill in the database | no short, no open | clean at both levels (sign-off `routing`) | clean at both levels (sign-off `routing`) |
 | Die area, tile and top (outlines at RTL freeze) | at most 543,250 and 6,405,200 um2 | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) | 543,240 and 6,405,148 um2 (sign-off; outlines unchanged) |
-| Hand-off views repeat sign-off | every slack of each level, mode and corner | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) | not run on release 1.5 (`make views`; see "Open items") |
+| Hand-off views repeat sign-off | every slack of each level, mode and corner | **missed at the top**: tile within 0.1 ps; top hold +0.0604 against +0.0773 ns (fast) and +0.3221 against +0.2791 ns (slow), setup within 0.1 ps (`make views`) | **missed at the top**: tile within 2 ps; top hold +0.0639 against +0.0737 ns (fast) and +0.3209 against +0.2848 ns (slow), setup within 0.1 ps (`make views`, run dev-8, 07:10 to 07:16) |
 | Mutants, top, all modules | 26 of 30 | 26 of 30 (sign-off; pass) | 26 of 30 (sign-off; pass) |
 | Sequential equivalence of the release 1.2 clock gating against release 1.1 | each gated unit decided | RTL unchanged since release 1.3; `make formal` passed again, 19 runs (working checkout at 29a55e9, same RTL and proofs as 5e82598) | RTL unchanged since release 1.3; not run again |
 | Antenna ratio in the GDS, a diode or driver counting only from the metal that joins it | 200 metal, 20 via (technology LEF, cumulative) | **missed at the top**: five SRAM input nets at 205.5 to 248.0 (own, run base-8, acca1e4, the layouts of release 1.4 rebuilt) | no item at either level (own, `check-antenna`) |
@@ -457,7 +459,7 @@ power less the six tiles):
 
 Release 1.5: both levels are signed off (SIGNOFF PASS) and every own check
 passes, `check-antenna` among them. `signoff/pending` holds one row, the
-hand-off views' slack comparison, measured on release 1.4. The following
+hand-off views' slack comparison, measured again on release 1.5. The following
 items are open or weak, each with its reason.
 
 - **Tile input pins carry no diode at the pin.** The tile keeps release
@@ -483,9 +485,9 @@ items are open or weak, each with its reason.
   checkout (`runs/antenna_1.rst`, section 5). The tile's placed, clock-tree
   and final databases equal base-8's byte for byte, as do the top's placed
   and clock-tree databases, so the flow repeated release 1.4 up to the new
-  diodes. `make views` was not run on release 1.5.
+  diodes.
 - **The hand-off views do not repeat the top's hold (missed, one
-  attempt; measured on release 1.4, not run on 1.5).** `make views` reads the top alone with the handed-off views and
+  attempt).** On release 1.5 (run dev-8) `make views` gives the top hold +0.0639 ns at fast and +0.3209 ns at slow against sign-off's +0.0737 and +0.2848 ns, with the tile's views unchanged. On release 1.4 `make views` read the top alone with the handed-off views and
   gets hold +0.0604 ns at fast and +0.3221 ns at slow against sign-off's
   +0.0773 and +0.2791 ns, on the path `u_tile_0/ret_data_out[1]` into
   `boundary_ret_data[1]` (`runs/clean_build_7.rst`, section 6). The tile
