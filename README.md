@@ -668,7 +668,7 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests; the antenna check's self-test (`make antenna-selftest`); lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at f1869bd it passed in 9 min 19 s from a clean clone with an empty HOME and a stripped environment, on a machine that a sign-off run shared, the mutant draw and the antenna self-test among its checks |
+| `make test` | the continuous-integration checks: model tests; the antenna check's self-test (`make antenna-selftest`); lock, design, bench, coverage and mutants; the early sign-off of the top's netlist; the tile through placement with its floorplan and scan check and its early sign-off. `.ci/run` calls it with `CORES=15`; at ab5d7cf it passed in 7 min 16 s from a clean clone with an empty HOME and a stripped environment, the mutant draw and the antenna self-test among its checks |
 | `make tile-final`, `make top-final` | a level to GDS (`make tile-views` adds the tile's ECO, its fill and its views; `make top-fill` the top's fill) |
 | `make views` | the hand-off views of both levels in `build/handoff` (GDS, abstract LEF with antenna areas, netlist, and per corner SPEF, Liberty of modes func and shift, and stand-alone SDC), each level then read alone in plain OpenSTA against its sign-off report, and every shape checked inside the outline |
 | `make pin-tables` | the Pin order documents from the hand-off abstracts |
